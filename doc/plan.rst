@@ -401,6 +401,13 @@ um² of macros, the core is (8,400 + 4,494) / 0.54 = 23,900 um². A height h wit
 h = 136 um and a width of 176 um. The outline of the first synthesis is recorded in section Figures from the
 first synthesis.
 
+The outline has been fixed since the RTL froze. The first synthesis gave 16,377 um² of cells with scan flops
+and 4,494 um² of macros, so the core is (16,377 + 4,494) / 0.54 = 38,650 um², which is 639 rows of 0.27 um
+(172.53 um) by 4,154 sites of 0.054 um (224.316 um), an aspect of 1.300. With the 1.08 um margin on each
+side the die is 226.476 x 174.69 um, or 39,563 um² against the limit of 39,600 um². The floorplan script holds
+these figures, and the floorplan check measures the starting utilization of each new placed netlist against
+54% on this fixed core.
+
 Macros
 ------
 

@@ -7,7 +7,7 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the core from the netlist with every flop at its scan flop's area
+# Measure the cell area with every flop at its scan flop's area
 set scan_master [[ord::get_db] findMaster $scan_flop]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight]}]
 set cell_area 0.0
@@ -25,11 +25,12 @@ foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
 }
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {$cell_area / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+
+# Fixed outline. The scan netlist of the frozen RTL at LANES = 4 held
+# 20,871 um2 with its macros, which at 54% and 1.3:1 gives 639 rows of
+# 0.27 um and 4,154 sites of 0.054 um. The die adds the margin on each side.
+set core_width 224.316
+set core_height 172.530
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Cell area %.1f um2 with scan flops, core %.3f x %.3f um" $cell_area $core_width $core_height]

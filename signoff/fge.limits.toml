@@ -85,3 +85,15 @@ min = 16384
 [[goal]]
 figure = "bench_sustained_stalls"
 max = 0
+
+# Outline, fixed at the RTL freeze: core 224.316 x 172.53 um (1.3:1, 54% starting
+# utilization of the placed scan netlist at LANES = 4), with a 1.08 um margin to the die
+[[goal]]
+figure = "die_area_um2"
+max = 39600
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.29
+max = 1.31
