@@ -41,6 +41,7 @@ module fge_covar #(
   localparam logic [6:0] WordStep = 7'(LANES / 3);
   localparam logic [2:0] FieldStep = 3'(LANES % 3);
   localparam logic [3:0] LastCount = 4'(Terms - (Groups - 1) * LANES);
+  localparam int UpdateWidth = $clog2(LANES + 1);
 
   // Sequencer
   logic        row_active;
@@ -140,7 +141,7 @@ module fge_covar #(
   logic        update_busy;
   logic        update_running;
   logic [2:0]  update_phase;
-  logic [3:0]  update_left;
+  logic [UpdateWidth-1:0] update_left;
   logic [6:0]  update_word;
   logic [1:0]  update_field;
   logic        update_bank;
@@ -588,7 +589,7 @@ module fge_covar #(
         update_phase <= 3'd0;
       end else if (update_running) begin
         update_phase <= update_phase == 3'd5 ? 3'd0 : update_phase + 3'd1;
-        if (update_phase == 3'd5 && update_left == 4'd1) begin
+        if (update_phase == 3'd5 && update_left == UpdateWidth'(1)) begin
           update_running <= 1'b0;
           update_busy <= 1'b0;
         end
@@ -600,11 +601,11 @@ module fge_covar #(
     if (position_last) begin
       update_word <= group_word;
       update_field <= group_field;
-      update_left <= last_group ? LastCount : LaneCount;
+      update_left <= last_group ? UpdateWidth'(LastCount) : UpdateWidth'(LANES);
       update_bank <= fit_frame[0];
       update_frame <= fit_frame;
     end else if (update_running && update_phase == 3'd5) begin
-      update_left <= update_left - 4'd1;
+      update_left <= update_left - UpdateWidth'(1);
       if (update_field == 2'd2) begin
         update_word <= update_word + 7'd1;
         update_field <= 2'd0;
