@@ -4,6 +4,36 @@ source flow/common.tcl
 load_stage 4_global
 read_constraints
 set_parasitics
+
+# Move each record output register, with the buffers between it and its
+# port, to the pin. The records budget counts from the clock pin, which
+# leaves only about 60 ps of wire once the tree takes its 350 ps.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match rec_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {[$core yMax] - round(1.08 * [$block getDbUnitsPerMicron])}]
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    $driver setLocation $x $y
+    incr moved
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+}
+puts "Moved $moved record output registers and buffers to their pins"
+detailed_placement
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
@@ -11,8 +41,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup at SS and hold at FF, both corners loaded
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
+# Repair setup at SS with a margin for the tree, routing and extraction,
+# then hold at FF, both corners loaded
+repair_timing -setup -setup_margin 20 -max_buffer_percent $max_buffer_percent
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
