@@ -139,3 +139,4 @@ Records:
 - ``reset_check.rst``: the four-state reset check and the reset of the denoised sideband.
 - ``clock_tree.rst``: T1 to T3, the first clock trees and why they miss the caps.
 - ``ci_rehearsal.rst``: C1 and C2, the whole CI from a clean clone, and the function figures it gave.
+- ``own_checks.rst``: the project's own checks, each on a bad input and on a good one.
