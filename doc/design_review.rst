@@ -138,3 +138,16 @@ of the named runs, which are listed with their commits in the run records.
        errors).
      - Run ``short_planes``
      - Fixed in the RTL. Run ``short_planes`` passes, with cuts by each of the three causes (run B2).
+   * - M1
+     - Low
+     - The fitter's totals update counter ``update_left`` had four bits at every lane count. At four lanes it
+       is loaded with 4 or 1 (the last group holds one term) and stops at 1, so its upper bit served no
+       function, and a mutant of that bit survived every run.
+     - The counter is ``clog2(LANES + 1)`` bits wide. The decrement's top bit is still never set at four
+       lanes, by this invariant: while ``update_running`` is high the counter holds 1 to 4. A load writes 4
+       or 1 and wins over the decrement. A decrement needs ``update_running``, and from 1 it clears
+       ``update_running`` in the same clock. A run lasts at most 24 clocks and starts 3 clocks after its
+       load, and loads come at least 130 clocks apart, so no load meets a running update.
+     - Mutant run of sign-off (the decrement's top bit is the one survivor of the control draw). The bench's
+       assertion ``!group_done || !update_running`` checks the last step of the proof in every run.
+     - Fixed in the RTL (commit 537dc90). The remaining survivor changes no output, by the invariant above.
