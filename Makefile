@@ -10,7 +10,8 @@ export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(op
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/fge_func.sdc flow/fge_shift.sdc
 
-.PHONY: all synth floorplan scan global place cts check-floorplan clock-report clean-flow FORCE \
+.PHONY: all synth floorplan scan global place cts repair groute droute fill final signoff \
+        check-floorplan clock-report utilization views check-views clean-flow FORCE \
         bench function cases early checks xcheck scan-shift vt-share ci
 
 all: place
@@ -22,6 +23,11 @@ scan: $(BUILD_DIR)/3_scan.odb
 global: $(BUILD_DIR)/4_global.odb
 place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_cts.odb
+repair: $(BUILD_DIR)/7_repair.odb
+groute: $(BUILD_DIR)/8_groute.odb
+droute: $(BUILD_DIR)/9_droute.odb
+fill: $(BUILD_DIR)/10_fill.odb
+final: $(BUILD_DIR)/final.gds
 
 # Each stage keeps a stamp with the hash of its inputs, rewritten only when
 # the hash changes, so a stage reruns on a change of content and not of date.
@@ -81,6 +87,57 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.stamp
 	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD_DIR)/6_cts_report.txt
 
+$(BUILD_DIR)/7_repair.stamp: $(BUILD_DIR)/6_cts.odb flow/repair.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/7_repair.odb: $(BUILD_DIR)/7_repair.stamp
+	$(call run,7_repair,$(OPENROAD) flow/repair.tcl)
+	@cat $(BUILD_DIR)/7_repair_report.txt
+
+$(BUILD_DIR)/8_groute.stamp: $(BUILD_DIR)/7_repair.odb flow/groute.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/8_groute.odb: $(BUILD_DIR)/8_groute.stamp
+	$(call run,8_groute,$(OPENROAD) flow/groute.tcl)
+	@cat $(BUILD_DIR)/8_groute_report.txt
+
+$(BUILD_DIR)/9_droute.stamp: $(BUILD_DIR)/8_groute.odb flow/droute.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/9_droute.odb: $(BUILD_DIR)/9_droute.stamp
+	$(call run,9_droute,$(OPENROAD) flow/droute.tcl)
+
+$(BUILD_DIR)/10_fill.stamp: $(BUILD_DIR)/9_droute.odb flow/fill.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/10_fill.odb: $(BUILD_DIR)/10_fill.stamp
+	$(call run,10_fill,$(OPENROAD) flow/fill.tcl)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/10_fill.odb flow/final.tcl flow/stream.sh flow/layout_image.py $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.stamp
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+	$(call run,final_stream,flow/stream.sh)
+	$(call run,final_image,klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/final.def -rd png_file=$(BUILD_DIR)/final.png)
+
+# Hand-off views of the final layout, one session for each corner
+VIEWS_DIR := build/views
+
+views: $(BUILD_DIR)/final.gds flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) views
+	$(call run,views_ss,env VIEWS_CORNER=ss VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call run,views_ff,env VIEWS_CORNER=ff VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	cp $(VIEWS_DIR)/fge.lef $(VIEWS_DIR)/fge_ss.lib $(VIEWS_DIR)/fge_ff.lib views/
+
+# Read the views back: the abstract against the GDS, the models against flat timing
+check-views:
+	$(PYTHON_EXE) scripts/views/check_lef_gds.py --lef views/fge.lef --gds $(BUILD_DIR)/final.gds
+	python3 scripts/views/check_liberty.py --corner ss --liberty views/fge_ss.lib --netlist $(VIEWS_DIR)/fge.v \
+	  --spef $(VIEWS_DIR)/fge_ss.spef --work build/views-check/ss
+	python3 scripts/views/check_liberty.py --corner ff --liberty views/fge_ff.lib --netlist $(VIEWS_DIR)/fge.v \
+	  --spef $(VIEWS_DIR)/fge_ff.spef --work build/views-check/ff
+
 # Floorplan and scan targets on the globally placed design
 check-floorplan: $(BUILD_DIR)/4_global.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -88,6 +145,11 @@ check-floorplan: $(BUILD_DIR)/4_global.odb
 # Insertion delay and skew against their caps on the clock tree stage
 clock-report: $(BUILD_DIR)/6_cts.odb
 	$(OPENROAD) scripts/clock_report.tcl
+
+# Utilization of the placed and the final layout
+utilization: $(BUILD_DIR)/final.gds
+	UTIL_DB=$(BUILD_DIR)/5_place.odb $(OPENROAD) scripts/utilization.tcl
+	UTIL_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/utilization.tcl
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -101,6 +163,10 @@ SIGNOFF := signoff run signoff/fge.toml
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+
+# Whole sign-off on the final layout, from a clean checkout
+signoff: $(BUILD_DIR)/final.gds
+	$(SIGNOFF) -j 8
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-function -j 4

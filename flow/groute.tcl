@@ -1,0 +1,66 @@
+# Global route of fge
+
+source flow/common.tcl
+load_stage 7_repair
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+
+set block [ord::get_db_block]
+
+# Reserve a quarter of each layer's tracks for the detailed router, as the
+# platform does, and a third on M2, where the cell pins crowd
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.35
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file [file join $build_dir 8_groute_congestion.rpt]
+estimate_parasitics -global_routing
+
+# Record slack on the global routes before repair
+set route_slack {}
+foreach {side corner} {max ss min ff} {
+  lappend route_slack [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
+}
+puts [format "Global routes: setup at SS %.1f ps, hold at FF %.1f ps" {*}$route_slack]
+
+# Repair on the global routes, then route again only the nets that moved
+set cells_before [llength [$block getInsts]]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin 5 -max_buffer_percent $max_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file [file join $build_dir 8_groute_congestion_repair.rpt]
+estimate_parasitics -global_routing
+set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+check_placement -verbose
+global_connect
+
+# Write the report
+set report [open [file join $build_dir 8_groute_report.txt] w]
+puts $report [format "global routes before repair  setup at SS %.1f ps  hold at FF %.1f ps" {*}$route_slack]
+puts $report "cells added by repair $repair_cells"
+foreach {label side corner} {"setup at SS" max ss "hold at FF " min ff} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%s  worst %.1f ps  total %.1f ps" $label \
+    [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+}
+puts $report "\nSetup at SS by unit, endpoints within 50 ps"
+report_units $report max ss
+puts $report "\nHold at FF by unit, endpoints within 50 ps"
+report_units $report min ff
+close $report
+
+report_design_area
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -scenes ff -format full_clock_expanded
+finish_stage 8_groute legal

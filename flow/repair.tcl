@@ -1,0 +1,124 @@
+# Post-tree repair of fge
+
+source flow/common.tcl
+load_stage 6_cts
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+set_wire_rc -clock -layers {M5 M6}
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# Count hold misses by the kind of pin they end at
+proc hold_misses {} {
+  set counts [dict create scan 0 data 0 other 0]
+  foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_full_name [$path_end pin]]
+    switch -glob -- $pin {
+      */SI    { dict incr counts scan }
+      */SE    { dict incr counts other }
+      */D     { dict incr counts data }
+      default { dict incr counts other }
+    }
+  }
+  return $counts
+}
+
+# Record slack as the tree left it
+set tree_slack {}
+foreach {side corner} {max ss min ff} {
+  lappend tree_slack [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
+}
+set tree_misses [hold_misses]
+puts [format "After the tree: setup at SS %.1f ps, hold at FF %.1f ps" {*}$tree_slack]
+puts "Hold misses at FF by endpoint: $tree_misses"
+
+# Repair slew and capacitance the tree may have left
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup with a margin for routing and extraction
+set setup_margin_post_tree 15
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $setup_margin_post_tree -max_buffer_percent $max_buffer_percent
+detailed_placement
+estimate_parasitics -placement
+set setup_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+# Repair hold at FF and note each new buffer's sinks
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+detailed_placement
+estimate_parasitics -placement
+
+# Class each hold buffer by the pins its chain ends at
+proc buffer_class {inst} {
+  set kinds {}
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|HB)} [[$sink getMaster] getName]]} {
+      lappend kinds [buffer_class $sink]
+    } else {
+      lappend kinds [expr {$pin eq "SI" ? "scan" : ($pin eq "D" ? "data" : "other")}]
+    }
+  }
+  set kinds [lsort -unique $kinds]
+  return [expr {[llength $kinds] == 1 ? [lindex $kinds 0] : "mixed"}]
+}
+set hold_buffers [dict create scan 0 data 0 other 0 mixed 0]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  dict incr hold_buffers [buffer_class $inst]
+}
+set hold_cells [tcl::mathop::+ {*}[dict values $hold_buffers]]
+
+# Repair hold in scan shift too. The shift constraints replace every value
+# that the functional ones set, and the functional ones are read back after.
+read_strict flow/fge_shift.sdc
+estimate_parasitics -placement
+set shift_slack [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
+set shift_misses [hold_misses]
+puts [format "Scan shift: hold at FF %.1f ps, misses %s" $shift_slack $shift_misses]
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+detailed_placement
+set shift_cells [expr {[llength [$block getInsts]] - $cells_before}]
+read_constraints
+estimate_parasitics -placement
+
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Write the report
+set report [open [file join $build_dir 7_repair_report.txt] w]
+puts $report [format "after the tree  setup at SS %.1f ps  hold at FF %.1f ps" {*}$tree_slack]
+puts $report "hold misses at FF after the tree  [dict get $tree_misses scan] scan links  [dict get $tree_misses data] data pins  [dict get $tree_misses other] other"
+puts $report "cells added  setup repair $setup_cells  hold repair $hold_cells"
+puts $report "hold buffers by sink  [dict get $hold_buffers scan] scan links  [dict get $hold_buffers data] data pins  [dict get $hold_buffers mixed] mixed  [dict get $hold_buffers other] other"
+puts $report [format "scan shift before its repair  hold at FF %.1f ps  misses %s  buffers added %d" $shift_slack $shift_misses $shift_cells]
+foreach {label side corner} {"setup at SS" max ss "hold at FF " min ff} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%s  worst %.1f ps  total %.1f ps" $label \
+    [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+}
+puts $report "\nSetup at SS by unit, endpoints within 50 ps"
+report_units $report max ss
+puts $report "\nHold at FF by unit, endpoints within 50 ps"
+report_units $report min ff
+close $report
+
+report_design_area
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -scenes ff -format full_clock_expanded
+finish_stage 7_repair legal
