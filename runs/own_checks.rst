@@ -74,6 +74,18 @@ Bad inputs
      - Missing database
      - ``FAIL database ... is missing``
      - 1
+   * - Clock report
+     - Tree of T10 with ``CLOCK_INSERTION_CAP=100``
+     - ``FAIL insertion delay 276.4 ps is over the cap of 100.0 ps``
+     - 1
+   * - Pin table
+     - Missing database
+     - ``FAIL database build/pins-work/missing.odb is missing``
+     - 1
+   * - Pin table
+     - Placed database with the pin shape of ``rec_tdata[7]`` removed
+     - ``FAIL no pin shape on 1 of 171 ports: rec_tdata[7]``
+     - 1
 
 With its reset cut, ``rec_tvalid`` is unknown only in the first clock checked. The load logic in front of the
 flop is known one clock later and gives the flop a value, so the four-state check catches this lost reset by
