@@ -9,9 +9,10 @@ set ::clock_tree_built 1
 read_constraints
 set_parasitics
 
-# Route on M2 to M7, reporting the violations every few passes so that a
-# run that stops converging shows early
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+# Route on the signal layers that set_parasitics gives (M2 to M7),
+# reporting the violations every few passes so that a run that stops
+# converging shows early
+detailed_route \
   -output_drc [file join $build_dir 9_droute_drc.rpt] \
   -drc_report_iter_step 5 -save_guide_updates -verbose 1
 
