@@ -5,18 +5,29 @@ load_stage 4_global
 read_constraints
 set_parasitics
 
-# Move each record output register, with the buffers between it and its
-# port, to the pin. The records budget counts from the clock pin, which
-# leaves only about 60 ps of wire once the tree takes its 350 ps.
+# Move every port buffer to its pin, and for the record outputs also the
+# register and the cells between it and the buffer. The records budget counts
+# from the clock pin, which leaves only about 60 ps of wire once the tree
+# takes its 350 ps. The other port buffers are moved so that the wire to the
+# pin is driven by the buffer and the block's timing model stays true.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
 foreach bterm [$block getBTerms] {
-  if {![string match rec_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
-  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {[$core yMax] - round(1.08 * [$block getDbUnitsPerMicron])}]
   set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] eq "clk"} continue
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$pin yMin] + [$pin yMax]) / 2))}]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] setLocation $x $y
+        incr moved
+      }
+    }
+    continue
+  }
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -28,16 +39,23 @@ foreach bterm [$block getBTerms] {
     $driver setLocation $x $y
     incr moved
     set master [[$driver getMaster] getName]
-    if {![regexp {^(BUF|INV)} $master]} break
+    if {![string match rec_* [$bterm getName]] || ![regexp {^(BUF|INV)} $master]} break
     set net [[$driver findITerm A] getNet]
   }
 }
-puts "Moved $moved record output registers and buffers to their pins"
+puts "Moved $moved port buffers and record output registers to their pins"
 detailed_placement
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
 repair_design
+
+# Buffer the scan enable and test mode nets too. Case analysis holds both in
+# every mode, so repair leaves them alone, yet scan_en reaches all 19,402
+# flops and switches when shifting starts and stops.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 
