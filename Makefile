@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/fge_func.sdc flow/fge_shift.sdc
 
 .PHONY: all synth floorplan scan global place cts repair groute droute fill final signoff \
-        check-floorplan clock-report utilization views check-views clean-flow FORCE \
+        check-floorplan clock-report utilization views check-views final-checks clean-flow FORCE \
         bench function cases early checks xcheck scan-shift vt-share ci
 
 all: place
@@ -164,9 +164,18 @@ SIGNOFF := signoff run signoff/fge.toml
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
-# Whole sign-off on the final layout, from a clean checkout
+# Whole sign-off on the final layout, from a clean checkout, then the
+# project's own checks of what sign-off does not measure
 signoff: $(BUILD_DIR)/final.gds
-	$(SIGNOFF) -j 8
+	$(SIGNOFF) -j 8; status=$$?; $(MAKE) --no-print-directory final-checks && exit $$status
+
+final-checks: $(BUILD_DIR)/final.gds
+	CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF=build/signoff/fge/parasitics/SS.spef $(OPENROAD) scripts/clock_report.tcl
+	UTIL_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/utilization.tcl
+	python3 scripts/vt_share.py $(BUILD_DIR)/final.def
+	python3 scripts/scan_shift/scan_shift.py --odb $(BUILD_DIR)/final.odb \
+	  --chains $(BUILD_DIR)/4_global_chains.txt --build build/scan_shift_final
+	python3 scripts/xcheck/xcheck.py --netlist $(BUILD_DIR)/1_synth.v --build build/xcheck
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-function -j 4

@@ -2,7 +2,9 @@
 # Four-state check of the fge netlist
 
 import argparse
+import gzip
 import os
+import re
 import subprocess
 import sys
 import threading
@@ -42,7 +44,8 @@ def run(label, command, log, timeout, echo=False):
 
 # Write simulation models of every ASAP7 cell from the slow-corner Liberty.
 # Yosys skips the clock gates, whose function is a state table, so the
-# project's own model of ICGx1_ASAP7_75t_R stands in for it.
+# project's own model of ICGx1_ASAP7_75t_R stands in for it, and every other
+# size and flavour that the clock tree may use is a shell around that model.
 def write_cell_models(build):
     libraries = sorted(str(path) for group in ("SIMPLE", "AO", "OA", "INVBUF", "SEQ")
                        for flavour in ("LVT", "SLVT", "RVT", "SRAM")
@@ -53,7 +56,22 @@ def write_cell_models(build):
     script = "".join(f"read_liberty -ignore_miss_func {library}; " for library in libraries)
     run("Cell models (yosys)", ["yosys", "-q", "-p", script + f"write_verilog -noattr {models}"],
         build / "cells.log", 300)
-    return [models] + sorted((ROOT / "sim").glob("*.v"))
+
+    # Wrap the other clock gates
+    gates = set()
+    for library in libraries:
+        opener = gzip.open if library.endswith(".gz") else open
+        with opener(library, "rt") as handle:
+            gates.update(re.findall(r"^\s*cell\s*\(\s*\"?(ICG\w+)\"?\s*\)", handle.read(), re.MULTILINE))
+    gates.discard("ICGx1_ASAP7_75t_R")
+    if not gates:
+        raise RuntimeError("found no clock gate cell in the Liberty files")
+    shells = build / "clock_gates.v"
+    shells.write_text("".join(
+        f"module {gate} (output wire GCLK, input wire ENA, input wire SE, input wire CLK);\n"
+        f"  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\n"
+        f"endmodule\n" for gate in sorted(gates)))
+    return [models, shells] + sorted((ROOT / "sim").glob("*.v"))
 
 
 def main():
