@@ -68,7 +68,8 @@ of the named runs, which are listed with their commits in the run records.
        after reset through the read-out's clear path (218 writes).
      - Run ``reset`` compares the first frame's records with the model. Gate-level runs from random starts and
        from all ones in sign-off.
-     - Fixed in the RTL. Run ``reset`` passes (run B2). The gate-level runs have not been done yet.
+     - Fixed in the RTL. Run ``reset`` passes (run B2). Every bench run passes on the synthesized and on the
+       routed netlist from three random starts and from all ones (run W1).
    * - R6
      - Medium
      - After a reset in mid-plane the ISP tile goes on sending the plane. The block counts lines from 0, takes
@@ -93,7 +94,9 @@ of the named runs, which are listed with their commits in the run records.
      - No macro is turned by 90 degrees. FT stands upright on the east edge above the denoised pins, the OA
        macros sit in the south-east corner and the queue pairs west of FT.
      - Floorplan check in CI (macro orientations). Routing of the first full pass at every macro pin.
-     - Fixed. The floorplan check passes on run P2 (LB0 R180, LB1 MY, FT MX, OA0 and OA1 R0, Q0 and Q2 MX, Q1 and Q3 R180). Not routed yet.
+     - Fixed. The floorplan check passes on run P5 (LB0 R180, LB1 MY, FT MX, OA0 and OA1 R0, Q0 and Q2 MX, Q1
+       and Q3 R180). The routed layout of R1 has no router marker, open or short at any net, macro pins
+       included, and the macros check finds each macro's pins as its LEF gives them (run W1).
    * - R9
      - Medium
      - The outline was sized from the synthesized area, but every flop becomes ``SDFHx1`` (0.3645 against
@@ -101,7 +104,8 @@ of the named runs, which are listed with their commits in the run records.
      - The core is sized from the netlist as placed, with every flop at its scan flop's area, which gives
        about 176 by 136 um at the estimated cell area.
      - Floorplan check in CI (starting utilization of the placed scan netlist)
-     - Fixed. Starting utilization of the placed scan netlist is 54.0% (run P2, floorplan check).
+     - Fixed. Starting utilization of the placed scan netlist is 54.0% on the fixed outline (runs P5 and P6,
+       floorplan check), and the routed layout uses 58.3% of the core (run R1, utilization report).
    * - R10
      - Medium
      - ``LANES`` moves the cell count by at most 3.6% but the region period between 10,660 and 5,330 clocks. A

@@ -129,6 +129,66 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      - 116,169
      - 224.3 x 172.5 um, 54.0%
+   * - S4
+     - 537dc90
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 115,748
+     -
+   * - P5
+     - 40b3210 (RTL of 537dc90)
+     - detailed placement
+     - +21.1
+     - 0
+     - +4.6
+     -
+     -
+     - 116,689
+     - 224.3 x 172.5 um, 54.0%
+   * - R1
+     - P5 with the T3 tree of 33e69f8, stages of 63f7475
+     - routed, filled, GDS
+     - +2.9 (global route)
+     - 0
+     - +4.7 (global route)
+     - 0
+     - 0 (router)
+     - 129,294
+     - 58.3%, insertion 392.5 ps max, skew 99.7 ps
+   * - W1
+     - R1, configuration of 63f7475
+     - whole sign-off
+     - met
+     - 0
+     - -6.0 (FF)
+     -
+     - 0 judged
+     - 129,294
+     - IR drop 3.45% VDD, 3.67% VSS
+   * - P6
+     - b507dbe
+     - detailed placement
+     - +21.1
+     - 0
+     - +4.6
+     -
+     -
+     - 117,065
+     - 224.3 x 172.5 um, 54.0%
+   * - T11
+     - P6 with flow/cts.tcl of 3932300 (T10), repair and global route of b507dbe
+     - global route
+     - +3.9
+     - 0
+     - +4.8
+     - 0
+     -
+     -
+     - insertion 230.8 to 275.1 ps, skew 44.3 ps before routing
 
 Records:
 
@@ -140,3 +200,4 @@ Records:
 - ``clock_tree.rst``: T1 to T3, the first clock trees and why they miss the caps.
 - ``ci_rehearsal.rst``: C1 and C2, the whole CI from a clean clone, and the function figures it gave.
 - ``own_checks.rst``: the project's own checks, each on a bad input and on a good one.
+- ``first_full_pass.rst``: S4, P5, R1 and W1, the first routed layout and its whole sign-off run.

@@ -7,52 +7,62 @@ autoregressive covariance terms and an intensity histogram of the residuals of f
 status and register read-back on a 64-bit records stream. It is hardened flat in ASAP7 at 1.0625 GHz (941 ps)
 with nine SRAM macros.
 
-![Placed fge](doc/images/fge_placed.png)
+![Routed fge](doc/images/fge_routed.png)
 
-The picture is the placed design of run P4 (runs/index.rst), drawn by flow/image.py: line buffers on the west edge, frame totals on
-the east edge, the overlap-add macros in the south-east corner and the region queue in the north-east.
+The picture is the routed and filled layout of run R1 (commit 63f7475, runs/index.rst), drawn by
+flow/layout_image.py: each unit in its colour, clock tree cells in black, and the nine macros named. The line
+buffers sit on the west edge, the frame totals (FT) on the east edge, the overlap-add macros in the south-east
+corner and the region queue in the north-east.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints and the flow through detailed
-placement are complete. Placed setup slack at the slow corner is -0.7 ps, inside the -47 ps allowed before
-the clock tree. A first clock-tree stage exists but misses its caps; routing, GDS and the full sign-off run have not been done yet, so every layout, extraction and deck
-check is open.
+The design is **not signed off**. The first full pass (R1) has been routed to zero router violations, filled,
+streamed to GDS and judged by a whole `signoff run signoff/fge.toml` (W1), whose misses stand in
+`signoff/pending`. R1 still used the first clock tree (T3), which misses both caps after routing. The new
+H-tree (T10) meets them with margin before routing and is being routed in the second pass (R2), which also
+buffers `scan_en` and starts every port buffer at its pin.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | worst setup slack -0.7 ps after placement (8 endpoints in `u_cfg`), ideal clock; the stage allows -47 ps | P4 |
-| Hold at FF | worst hold slack +5.2 ps after placement, ideal clock | P4 |
-| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | C2 |
-| About 50,000 cells (locked figure 100,000, synthesis at most 1.5 times) | 116,169 cells at `LANES` = 4 | S2 |
+| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup met in both modes at every corner; hold at FF -6.0 ps on 55 scan links in `func` and `shift` | W1 on R1, 63f7475 |
+| Scan shift at 200 MHz | setup met; hold as above | W1 on R1, 63f7475 |
+| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W1, 63f7475 |
+| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 129,294 routed | S4, R1 |
 | `LANES` within 4 to 8, nearest the planned size | 4 (122,189 cells at 6) | S2, S3 |
-| SLVT at most 32% of cells | 0.03% (36 of 117,551 placed cells) | P4 |
-| Outline 1.3:1, 54% starting utilization | 224.3 x 172.5 um, 1.300, 54.0% | P4 |
-| Pins: samples west, denoised east, records north | held by the floorplan check | C2 |
-| Full scan, 16 chains | 16 chains of 1,212 or 1,213 flops, flushed by the scan shift check | C2 |
-| No control output unknown after reset | four-state check passes on the synthesized netlist | C2 |
-| Coverage 90% of lines and branches | 99.1% of lines, 97.6% of branches | C2 |
-| Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20, 2 survivors listed | C2 |
-| Insertion delay at most 350 ps, skew at most 80 ps | first trials: 375.3 ps max, 82.7 ps skew, setup -7.9 ps at three record ports (not met) | T3 |
-| Static IR drop at most 3% per rail | not yet measured | |
-| Signals on M1 to M7, power on M8 and M9 | layers set; not routed yet | |
-| DRC, LVS, antennas | not run (no layout) | |
+| SLVT at most 32% of cells | 2.92% (3,781 of 129,294 routed cells) | R1 |
+| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 58.3% routed | P5, R1 |
+| Pins: samples west, denoised east, records north | held by the floorplan check | P5 |
+| Insertion delay at most 350 ps, skew at most 80 ps at every sink | routed R1 (T3 tree): 292.8 to 392.5 ps, skew 99.7 ps (not met). T10 before routing: 230.8 to 275.1 ps, skew 44.3 ps | R1, T11 |
+| Port registers near the mean clock arrival | passes sign-off's clocks check | W1 |
+| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 3.45%, VSS 3.67%, both at Q3 (not met) | W1 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | R1 |
+| Routing, DRC, LVS | 0 router violations; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | R1, W1 |
+| Slew, capacitance, fanout | slew fails on the unbuffered `scan_en` net (19,854 pins); buffered since b507dbe | W1 |
+| Equivalence, gate-level runs, structure | equivalence and gate-level runs from random starts and all ones pass; 8 constant outputs listed since | W1 |
+| Coverage 90% of lines and branches | 99.1% of lines, 97.6% of branches | W1 |
+| Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20, 2 survivors listed | W1 |
+| No control output unknown after reset | four-state check passes on the synthesized netlist | runs/own_checks.rst |
 
-The runs are listed in [runs/index.rst](runs/index.rst), each with its commit. Every sign-off check that needs
-the routed database stands open in `signoff/pending`.
+The runs are listed in [runs/index.rst](runs/index.rst), each with its commit, and `runs/signoff.csv` holds
+the figures of W1. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Known limits
 
 - The cell count is more than twice the plan's at every lane count (section Figures from the first synthesis
   of the design specification). Four lanes come nearest the plan, which lowers the fitting rate to one region
   per 10,660 clocks, about 1,200 regions per flat 4Kp60 frame.
-- Placed setup slack is within a few picoseconds of the period in several units (`u_cfg`, `u_idct`, `u_ola`,
-  `u_resid`, `u_noise` in run P4), with ideal clocks. The clock tree's skew will take more than that margin.
+- Regions come only from luma planes, and the eight queue slots carry the fitter only a short way into the
+  chroma planes, which bounds the fitted regions of a flat frame (design review, finding R4).
+- The SRAM timing and power views of the kit are typical only, so every figure that rests on a macro is an
+  estimate, and sign-off derates the macros by 10%.
 - `smp_tready` comes from a register, so while the source holds back the last beat of a plane it is low in
   every other clock, and the last beat can wait one clock. `rec_tready` likewise allows a record beat only in
   every other clock.
 - Two mutants survive: the 24-bit bin count's saturation, which needs 16.7 million updates (the formal check
-  in `tests/formal` covers it), and a bit of the fitter's update counter that four lanes never set.
+  in `tests/formal` covers it, and a bench run would take about 760 s), and the top bit of the fitter's update
+  counter decrement, which no input sets at four lanes (design review, finding M1).
+- The scan chains are stitched by location before the clock tree exists, so most links join flops on
+  different leaves, and about 3,600 hold buffers sit on scan links (runs/clock_tree.rst).
 - Icarus cannot read the RTL, so the four-state check runs on the synthesized netlist only.
 - The reference model predicts queue admission and record timing with a clock estimate. Cases keep 512
   clocks of margin around each race, and record fields that still depend on timing are masked in the
@@ -68,10 +78,16 @@ every generated file and is never committed.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, as CI runs it: sign-off of the function checks, the flow through global placement, `signoff run --early` and the floorplan check |
+| `make signoff` | The whole flow from a clean checkout to the routed GDS (`build/fge/final.gds`), then `signoff run signoff/fge.toml` |
+| `make final` | The flow alone: synthesis, floorplan, scan, placement, clock tree, post-tree repair, global and detailed route, fill, final database and GDS |
+| `make views`, `make check-views` | The hand-off views of the final layout, and their read-back against the GDS and flat timing |
+| `make clock-report`, `make utilization`, `make checks` | The project's own checks: insertion and skew by sink group, utilization, four-state reset check, scan shift, SLVT share |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
-| `make place` | Synthesis, floorplan, scan swap, global placement with scan stitching, repair and detailed placement |
-| `make checks` | The project's own checks on the built netlists: four-state reset check, scan shift, SLVT share |
+
+The flow keeps a database after each stage in `build/fge` and reruns a stage only when the content of its
+inputs changes. On 8 threads (12 for detailed routing) the flow takes about 4 hours to GDS, of which
+detailed routing takes 1.6 hours, and a whole sign-off run about an hour more.
 
 ## Contents
 
