@@ -52,3 +52,10 @@ placement and stitching) at 8 threads.
 C2 repeated the whole CI on commit d92a829, after the two record queues of the records unit were merged into
 one module. It ended ``ci: 6 passed, 0 failed`` in 20 minutes, with 99.1% of lines, 97.6% of branches, 29 of
 30 mutants and 19 of 20 control mutants caught, and the same two survivors.
+
+C3 repeated the whole CI on commit f35d3a1, from a clean clone with an empty HOME, while a detailed route and
+an ECO ran beside it at lower priority. It ended ``ci: 6 passed, 0 failed`` in 23.5 minutes: the early
+sign-off and the floorplan check passed on the fixed outline, the four-state check passed with the new clock
+gate shells, the scan shift flushed all 16 chains of 19,402 flops, and the function checks passed (mutants 29
+of 30 and 19 of 20, with the survivors of the design review's finding M1 and of the bin count's saturation).
+The run without the lock check is expected in a clone that has no locked files beside it.

@@ -189,6 +189,16 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      -
      - insertion 230.8 to 275.1 ps, skew 44.3 ps before routing
+   * - C3
+     - f35d3a1, clean clone
+     - CI: function checks, global placement, early sign-off, own checks
+     -
+     -
+     -
+     -
+     -
+     - 115,748
+     - 224.3 x 172.5 um, 54.0%
 
 Records:
 
@@ -198,6 +208,6 @@ Records:
 - ``mutants.rst``: B1, the surviving mutants and the tests that now catch them.
 - ``reset_check.rst``: the four-state reset check and the reset of the denoised sideband.
 - ``clock_tree.rst``: T1 to T3, the first clock trees and why they miss the caps.
-- ``ci_rehearsal.rst``: C1 and C2, the whole CI from a clean clone, and the function figures it gave.
+- ``ci_rehearsal.rst``: C1, C2 and C3, the whole CI from a clean clone, and the function figures it gave.
 - ``own_checks.rst``: the project's own checks, each on a bad input and on a good one.
 - ``first_full_pass.rst``: S4, P5, R1 and W1, the first routed layout and its whole sign-off run.
