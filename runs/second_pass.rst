@@ -1,0 +1,84 @@
+Second pass (P6, T11, R2)
+=========================
+
+The second pass takes the same netlist (S4) through the flow of b507dbe: every port buffer starts at its pin,
+``scan_en`` and ``test_mode`` are buffered, and the clock tree is the buffered H-tree of T10
+(``runs/clock_tree.rst``). It answers three misses of the first whole run (W1): the clock caps, the slew of
+``scan_en`` and the hold misses on scan links.
+
+Placement and tree
+------------------
+
+P6 placed 117,065 cells with setup at SS +21.1 ps and hold at FF +4.6 ps. The port buffers were moved to
+their pins (374 cells with the record output registers), and the lifted case analysis gave ``scan_en`` and
+``test_mode`` 373 buffers on 4 nets:
+
+.. code-block:: text
+
+   Moved 374 port buffers and record output registers to their pins
+   [INFO RSZ-0034] Found 4 slew violations.
+   [INFO RSZ-0038] Inserted 373 buffers in 4 nets.
+
+The T10 script on P6 (T11) placed 2,352 tree buffers and 179 gate copies:
+
+.. code-block:: text
+
+   insertion  min 230.8 ps  mean 257.7 ps  max 275.1 ps
+   skew       44.3 ps  (15 macro clock pins from 237.9 to 257.1 ps)
+   setup at SS  worst -75.4 ps  total -2890.0 ps  (before repair)
+   hold at FF   worst -68.5 ps  total -13585.0 ps  (before repair)
+
+The worst setup paths before repair end at clock-gate enables in ``u_idct``, whose gates now sit two levels
+above their flops. The post-tree repair took setup to +15.0 ps and hold to +2.9 ps with 4,421 hold buffers,
+of which 3,583 sit on scan links, against 7,542 for the T3 tree of R1.
+
+Routing
+-------
+
+Global routing took 35 seconds against 23 minutes in R1, since ``scan_en`` no longer reaches 19,802 pins
+from one driver. The repair on the global routes still took most of the 49-minute stage. It left setup at
++3.9 ps and hold at +4.8 ps with 637 cells, and no overflow (M2 at 52%). Detailed routing on twelve threads
+went from 32,394 violations after the first pass to none, in 84 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R1 (T3 tree)
+     - R2 (T10 tree)
+   * - Cells
+     - 129,294
+     - 124,694
+   * - SLVT
+     - 2.92%
+     - 2.55%
+   * - Utilization (cells, taps, macros)
+     - 58.3%
+     - 57.0%
+   * - Hold buffers after the tree
+     - 7,542 + 15
+     - 4,421
+   * - Insertion at SS, routed (own report, sign-off SPEF)
+     - 292.8 to 392.5 ps
+     - 208.7 to 264.5 ps
+   * - Skew at SS, routed
+     - 99.7 ps
+     - 55.7 ps
+   * - Port registers from the mean arrival
+     - -19.0 to +35.4 ps
+     - -15.1 to +24.1 ps
+   * - Clock pin slew at SS
+     - 58.4 ps
+     - 53.5 ps
+
+The own clock report on R2 with sign-off's SS parasitics passes both caps:
+
+.. code-block:: text
+
+   sinks     count    min ps   mean ps    max ps   skew ps
+   flop      19402     208.7     237.2     264.5      55.7
+   macro        15     216.1     228.8     235.9      19.8
+   PASS insertion delay 264.5 ps within 350.0 ps
+   PASS skew 55.7 ps within 80.0 ps
+
+To sign R2 off, its databases were moved into the flow's build folder, and the R1 databases kept beside it.
