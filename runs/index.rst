@@ -189,6 +189,16 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      -
      - insertion 230.8 to 275.1 ps, skew 44.3 ps before routing
+   * - R2
+     - P6, T11, stages of b507dbe
+     - routed, filled, GDS
+     - +3.9 (global route)
+     - 0
+     - +4.8 (global route)
+     - 0
+     - 0 (router)
+     - 124,694
+     - 57.0%, insertion 264.5 ps max, skew 55.7 ps
    * - C3
      - f35d3a1, clean clone
      - CI: function checks, global placement, early sign-off, own checks
@@ -211,3 +221,5 @@ Records:
 - ``ci_rehearsal.rst``: C1, C2 and C3, the whole CI from a clean clone, and the function figures it gave.
 - ``own_checks.rst``: the project's own checks, each on a bad input and on a good one.
 - ``first_full_pass.rst``: S4, P5, R1 and W1, the first routed layout and its whole sign-off run.
+- ``second_pass.rst``: P6, T11 and R2, the routed H-tree with the buffered scan enable.
+- ``eco.rst``: E1, the first run of the ECO stage, which crashed in detailed routing.

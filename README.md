@@ -16,11 +16,12 @@ corner and the region queue in the north-east.
 
 ## Status
 
-The design is **not signed off**. The first full pass (R1) has been routed to zero router violations, filled,
+The design is **not signed off**. The first full pass (R1) was routed to zero router violations, filled,
 streamed to GDS and judged by a whole `signoff run signoff/fge.toml` (W1), whose misses stand in
-`signoff/pending`. R1 still used the first clock tree (T3), which misses both caps after routing. The new
-H-tree (T10) meets them with margin before routing and is being routed in the second pass (R2), which also
-buffers `scan_en` and starts every port buffer at its pin.
+`signoff/pending`. R1 used the first clock tree (T3), which missed both clock caps. The second pass (R2)
+routes the new H-tree (T10) with `scan_en` buffered and every port buffer at its pin, and meets the clock
+caps on the routed layout. The figures below are W1's unless a row names R2; the whole sign-off run of R2
+(W2) is the next record.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -29,10 +30,10 @@ buffers `scan_en` and starts every port buffer at its pin.
 | One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W1, 63f7475 |
 | About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 129,294 routed | S4, R1 |
 | `LANES` within 4 to 8, nearest the planned size | 4 (122,189 cells at 6) | S2, S3 |
-| SLVT at most 32% of cells | 2.92% (3,781 of 129,294 routed cells) | R1 |
+| SLVT at most 32% of cells | R2: 2.55% of 124,694 routed cells (R1: 2.92% of 129,294) | R2, R1 |
 | Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 58.3% routed | P5, R1 |
 | Pins: samples west, denoised east, records north | held by the floorplan check | P5 |
-| Insertion delay at most 350 ps, skew at most 80 ps at every sink | routed R1 (T3 tree): 292.8 to 392.5 ps, skew 99.7 ps (not met). T10 before routing: 230.8 to 275.1 ps, skew 44.3 ps | R1, T11 |
+| Insertion delay at most 350 ps, skew at most 80 ps at every sink | R2: 208.7 to 264.5 ps, skew 55.7 ps (met, own clock report on sign-off's SS parasitics). R1 with the T3 tree: 292.8 to 392.5 ps, skew 99.7 ps | R2 (b507dbe), R1 |
 | Port registers near the mean clock arrival | passes sign-off's clocks check | W1 |
 | Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 3.45%, VSS 3.67%, both at Q3 (not met) | W1 |
 | Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | R1 |
