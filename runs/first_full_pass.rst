@@ -124,6 +124,35 @@ have been removed.
    * - power
      - 85.5 mW on the workload at TT, 100% of the pins annotated
 
+Worst slack of W1 by mode and corner, from sign-off's report:
+
+.. code-block:: text
+
+   func  SS setup          +20.3 ps  u_ola.advance/QN to u_noise.factor[0][1]/D
+   func  SS output_setup   +29.9 ps  u_rec.rec_tdata[34]/QN to rec_tdata[34]
+   func  SS hold            +5.2 ps  u_idct.horizontal.odd_scaled[1][19]/QN to u_idct.transpose.rows[2].columns[1].value[8]/SI
+   func  SS output_hold    +73.2 ps  u_resid.delay_line[0][447]/QN to scan_out[15]
+   func  TT output_setup  +154.1 ps  u_rec.rec_tuser[2]/QN to rec_tuser[2]
+   func  TT setup         +227.8 ps  dn_tready to u_ola.u_output_gate.u_icg/ENA
+   func  TT hold            +1.3 ps  u_idct.horizontal.odd_scaled[1][19]/QN to u_idct.transpose.rows[2].columns[1].value[8]/SI
+   func  TT output_hold    +47.3 ps  u_resid.delay_line[0][447]/QN to scan_out[15]
+   func  FF output_setup  +221.4 ps  u_rec.rec_tuser[2]/QN to rec_tuser[2]
+   func  FF setup         +276.5 ps  dn_tready to u_ola.u_output_gate.u_icg/ENA
+   func  FF hold            -6.0 ps  u_resid.delay_line[0][266]/QN to u_idct.transpose.rows[6].columns[3].value[10]/SI
+   func  FF output_hold    +31.2 ps  u_resid.delay_line[0][447]/QN to scan_out[15]
+   shift SS setup        +2715.8 ps  scan_in[15] to u_ola.u_oa1.read_data[48]/SI
+   shift SS output_setup +2783.2 ps  u_fdct.vertical.odd[1][15]/QN to scan_out[1]
+   shift SS hold            +5.2 ps  u_idct.horizontal.odd_scaled[1][19]/QN to u_idct.transpose.rows[2].columns[1].value[8]/SI
+   shift SS output_hold    +73.2 ps  u_resid.delay_line[0][447]/QN to scan_out[15]
+   shift TT setup        +2811.2 ps  scan_in[15] to u_ola.u_oa1.read_data[48]/SI
+   shift TT output_setup +2836.6 ps  u_ola.u_oa1.read_data[12]/QN to scan_out[14]
+   shift TT hold            +1.3 ps  u_idct.horizontal.odd_scaled[1][19]/QN to u_idct.transpose.rows[2].columns[1].value[8]/SI
+   shift TT output_hold    +47.3 ps  u_resid.delay_line[0][447]/QN to scan_out[15]
+   shift FF output_setup +2859.9 ps  u_ola.u_oa1.read_data[12]/QN to scan_out[14]
+   shift FF setup        +2863.7 ps  scan_in[14] to u_ola.u_oa1.read_data[3]/SI
+   shift FF hold            -6.0 ps  u_resid.delay_line[0][266]/QN to u_idct.transpose.rows[6].columns[3].value[10]/SI
+   shift FF output_hold    +31.2 ps  u_resid.delay_line[0][447]/QN to scan_out[15]
+
 The worst hold path shows the cause. Launch and capture split high in the tree, and the capture side runs
 through four of the tree builder's delay buffers, so the 5% derate on the unshared part outweighs two hold
 buffers:
