@@ -123,7 +123,7 @@ for name, master, x, y, orient in instances:
         continue
     if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
-    if name.startswith(("clkbuf", "clkload")):
+    if name.startswith(("clkbuf", "clkload", "clkleaf_", "clkgroup_", "clkroot_", "clkquadrant_", "clktap_", "clktile_")):
         unit = "clock tree"
     else:
         unit = unit_of.get(name, "other")

@@ -199,6 +199,16 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 0 (router)
      - 124,694
      - 57.0%, insertion 264.5 ps max, skew 55.7 ps
+   * - W2
+     - R2, configuration of b507dbe
+     - whole sign-off
+     - +8.0
+     - 0
+     - -5.8 (FF)
+     -
+     - 0 judged
+     - 124,694
+     - IR drop 3.44% VDD, 3.66% VSS
    * - C3
      - f35d3a1, clean clone
      - CI: function checks, global placement, early sign-off, own checks
@@ -221,5 +231,6 @@ Records:
 - ``ci_rehearsal.rst``: C1, C2 and C3, the whole CI from a clean clone, and the function figures it gave.
 - ``own_checks.rst``: the project's own checks, each on a bad input and on a good one.
 - ``first_full_pass.rst``: S4, P5, R1 and W1, the first routed layout and its whole sign-off run.
-- ``second_pass.rst``: P6, T11 and R2, the routed H-tree with the buffered scan enable.
+- ``second_pass.rst``: P6, T11, R2 and W2, the routed H-tree with the buffered scan enable and its whole
+  sign-off run.
 - ``eco.rst``: E1, the first run of the ECO stage, which crashed in detailed routing.

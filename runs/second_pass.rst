@@ -1,5 +1,5 @@
-Second pass (P6, T11, R2)
-=========================
+Second pass (P6, T11, R2, W2)
+=============================
 
 The second pass takes the same netlist (S4) through the flow of b507dbe: every port buffer starts at its pin,
 ``scan_en`` and ``test_mode`` are buffered, and the clock tree is the buffered H-tree of T10
@@ -82,3 +82,44 @@ The own clock report on R2 with sign-off's SS parasitics passes both caps:
    PASS skew 55.7 ps within 80.0 ps
 
 To sign R2 off, its databases were moved into the flow's build folder, and the R1 databases kept beside it.
+
+Whole sign-off (W2)
+-------------------
+
+``signoff run signoff/fge.toml -j 10 --record`` on R2 took 56 minutes and ended in SIGNOFF OPEN: 25 checks
+passed, and ir, slack and electrical are open. Setup is met at every corner in both modes (+8.0 ps at SS,
+``u_idct.vertical.even[3][7]`` to ``u_idct.transpose.rows[4].columns[6].value[10]``), the records outputs
+have +56.5 ps, and routing, DRC, LVS, equivalence, the RTL match, gate-level runs, structure, crossings,
+clocks and power (81.9 mW on the workload at TT) pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - W1 on R1
+     - W2 on R2
+   * - Hold at FF
+     - -6.0 ps, 55 endpoints (scan links)
+     - -5.8 ps, 12 endpoints (``scan_in`` ports to their first scan flops)
+   * - Slew
+     - 19,854 pins on ``scan_en``, 1,389 ns
+     - 79 pins, 539 ps against 320 ps
+   * - IR drop
+     - VDD 3.45%, VSS 3.67%
+     - VDD 3.44%, VSS 3.66%
+   * - Setup at SS
+     - +20.3 ps
+     - +8.0 ps
+   * - Power
+     - 85.5 mW
+     - 81.9 mW
+
+The slew misses are the scan enable pins of the clock gates that the tree copies. Placement buffered
+``scan_en`` before the tree, and the copies hang on those buffers, whose load the post-tree repair could not
+see under the case analysis. The repair stage now lifts it, as placement does.
+
+The drop is not in the cells' grid. The worst supply terminals are those of Q3 and Q0 (24 mV), and Q2's is at
+17.8 mV, while no cell in the south-west drops more than 4.7 mV. Each macro's 2 mW enters at its M4 supply
+bars, which reach the core grid only through the M5 straps of the macro grid. The next change of the grid is
+therefore over the queue macros.

@@ -9,43 +9,43 @@ with nine SRAM macros.
 
 ![Routed fge](doc/images/fge_routed.png)
 
-The picture is the routed and filled layout of run R1 (commit 63f7475, runs/index.rst), drawn by
+The picture is the routed and filled layout of run R2 (flow of b507dbe, runs/index.rst), drawn by
 flow/layout_image.py: each unit in its colour, clock tree cells in black, and the nine macros named. The line
 buffers sit on the west edge, the frame totals (FT) on the east edge, the overlap-add macros in the south-east
 corner and the region queue in the north-east.
 
 ## Status
 
-The design is **not signed off**. The first full pass (R1) was routed to zero router violations, filled,
-streamed to GDS and judged by a whole `signoff run signoff/fge.toml` (W1), whose misses stand in
-`signoff/pending`. R1 used the first clock tree (T3), which missed both clock caps. The second pass (R2)
-routes the new H-tree (T10) with `scan_en` buffered and every port buffer at its pin, and meets the clock
-caps on the routed layout. The figures below are W1's unless a row names R2; the whole sign-off run of R2
-(W2) is the next record.
+The design is **not signed off**. The second pass (R2) is routed to zero router violations, filled, streamed
+to GDS and judged by a whole `signoff run signoff/fge.toml` in both modes (W2), which ended in SIGNOFF OPEN:
+25 checks pass, and IR drop, hold at FF and slew stay open in `signoff/pending`. R2 builds the buffered
+H-tree of T10, which meets the clock caps after routing. The first pass (R1, T3 tree) and its run W1 are kept
+in the records.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup met in both modes at every corner; hold at FF -6.0 ps on 55 scan links in `func` and `shift` | W1 on R1, 63f7475 |
-| Scan shift at 200 MHz | setup met; hold as above | W1 on R1, 63f7475 |
-| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W1, 63f7475 |
-| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 129,294 routed | S4, R1 |
+| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup met in both modes at every corner (+8.0 ps at SS); hold at FF -5.8 ps on 12 endpoints from `scan_in` ports (not met) | W2 on R2, b507dbe |
+| Scan shift at 200 MHz | setup met (+2,756 ps); hold as above | W2 on R2, b507dbe |
+| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W2 |
+| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 124,694 routed | S4, R2 |
 | `LANES` within 4 to 8, nearest the planned size | 4 (122,189 cells at 6) | S2, S3 |
-| SLVT at most 32% of cells | R2: 2.55% of 124,694 routed cells (R1: 2.92% of 129,294) | R2, R1 |
-| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 58.3% routed | P5, R1 |
-| Pins: samples west, denoised east, records north | held by the floorplan check | P5 |
-| Insertion delay at most 350 ps, skew at most 80 ps at every sink | R2: 208.7 to 264.5 ps, skew 55.7 ps (met, own clock report on sign-off's SS parasitics). R1 with the T3 tree: 292.8 to 392.5 ps, skew 99.7 ps | R2 (b507dbe), R1 |
-| Port registers near the mean clock arrival | passes sign-off's clocks check | W1 |
-| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 3.45%, VSS 3.67%, both at Q3 (not met) | W1 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | R1 |
-| Routing, DRC, LVS | 0 router violations; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | R1, W1 |
-| Slew, capacitance, fanout | slew fails on the unbuffered `scan_en` net (19,854 pins); buffered since b507dbe | W1 |
-| Equivalence, gate-level runs, structure | equivalence and gate-level runs from random starts and all ones pass; 8 constant outputs listed since | W1 |
-| Coverage 90% of lines and branches | 99.1% of lines, 97.6% of branches | W1 |
-| Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20, 2 survivors listed | W1 |
-| No control output unknown after reset | four-state check passes on the synthesized netlist | runs/own_checks.rst |
+| SLVT at most 32% of cells | 2.55% of 124,694 routed cells | R2 |
+| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 57.0% routed | P6, R2 |
+| Pins: samples west, denoised east, records north | held by the floorplan check | P6 |
+| Insertion delay at most 350 ps, skew at most 80 ps at every sink | 208.7 to 264.5 ps, skew 55.7 ps (own clock report on sign-off's SS parasitics) | R2, W2 |
+| Port registers near the mean clock arrival, clock slew | within 24.1 ps of the mean; sign-off's clocks check passes | R2, W2 |
+| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 3.44%, VSS 3.66%, at the supply terminals of Q3 and Q0 (not met) | W2 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | W2 |
+| Routing, DRC, LVS | no router marker, open or short; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | W2 |
+| Slew, capacitance, fanout | 79 scan enable pins of copied clock gates over the slew limit (539 ps against 320 ps); capacitance met | W2 |
+| Equivalence, RTL match, gate-level runs, structure | pass; gate-level runs from three random starts and from all ones | W2 |
+| Power on the sustained workload | 81.9 mW at TT (the SRAM figures are estimates) | W2 |
+| Coverage 90% of lines and branches | 99.1% of lines, 97.6% of branches | W2 |
+| Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20, 2 survivors listed | W2 |
+| No control output unknown after reset | four-state check passes on the synthesized netlist | C3 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), each with its commit, and `runs/signoff.csv` holds
-the figures of W1. Every miss stands in `signoff/pending` with its figure and cause.
+the figures of W2. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Known limits
 
