@@ -34,8 +34,12 @@ set tree_misses [hold_misses]
 puts [format "After the tree: setup at SS %.1f ps, hold at FF %.1f ps" {*}$tree_slack]
 puts "Hold misses at FF by endpoint: $tree_misses"
 
-# Repair slew and capacitance the tree may have left
+# Repair slew and capacitance the tree may have left. The gate copies of
+# the tree hang more scan enable pins on nets that placement buffered, so
+# the case analysis of scan_en and test_mode is lifted here too.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 
