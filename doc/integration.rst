@@ -178,8 +178,8 @@ of insertion delay and 60 ps of skew at SS, and both caps apply to every sink of
    * - Pre-route estimate at SS (run T10, placed database of commit 40b3210, clock wires estimated on M5 and
        M6)
      - Insertion 230.8 to 276.4 ps, mean 258.6 ps, skew 45.5 ps
-   * - Insertion delay at SS, routed (run, commit)
-     - pending the routed run
+   * - Insertion delay at SS, routed (run R2, flow of b507dbe, sign-off's SS parasitics)
+     - 208.7 to 264.5 ps, mean 237.2 ps, skew 55.7 ps
 
 Run T10 is described in the run record First clock trees, section Own tree.
 
@@ -342,8 +342,9 @@ with ideal supplies there, which is 21 mV on VDD and 21 mV on VSS.
 
 The 3% covers the block's own grid alone. In the SoC the drop of the SoC grid down to the block's M9 straps
 adds to it, so the SoC's supply budget must leave room for both. The SoC's share is the SoC's to set, and it
-is not part of this block's sign-off. The block's measured drop and its workload power are pending the
-sign-off of the routed block.
+is not part of this block's sign-off. On the routed block (run W2) the workload takes 81.9 mW at TT, and the
+drop is 3.44% on VDD and 3.66% on VSS, worst at the supply terminals of the queue macros Q3 and Q0. Both are
+over the block's 3%, and the grid over the queue macros is being changed.
 
 Macros
 ======
@@ -555,8 +556,9 @@ records carry no instance identifier, so the bridge must keep the two records st
 Known limits
 ============
 
-* The block is not routed or signed off yet. The routed insertion delay and skew, the IR drop, the workload
-  power, DRC, LVS and antenna checks are pending, and so is a run of ``make check-views`` on routed views.
+* The block is routed but not signed off. Its whole sign-off run (W2) leaves the IR drop (3.44% and 3.66%),
+  hold at FF on 12 ``scan_in`` paths (-5.8 ps) and the slew of 79 scan enable pins open. The views have not
+  yet been built from the routed database, and ``make check-views`` has not run on them.
 * The pins table and the macro places come from the placed database, not yet from the final one.
 * The FF model's output tables are lowered to the early clock-to-output, so setup through the outputs at FF
   is optimistic (section Hand-off views). Use the SS model for setup.
