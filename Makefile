@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/fge_func.sdc flow/fge_shift.sdc
 
 .PHONY: all synth floorplan scan global place cts repair groute droute fill final signoff \
-        check-floorplan clock-report utilization views check-views final-checks clean-flow FORCE \
+        check-floorplan clock-report utilization views update-views check-views final-checks clean-flow FORCE \
         bench function cases early checks xcheck scan-shift vt-share ci
 
 all: place
@@ -125,9 +125,13 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.stamp
 VIEWS_DIR := build/views
 
 views: $(BUILD_DIR)/final.gds flow/views.tcl
-	@mkdir -p $(VIEWS_DIR) views
+	@mkdir -p $(VIEWS_DIR)
 	$(call run,views_ss,env VIEWS_CORNER=ss VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
 	$(call run,views_ff,env VIEWS_CORNER=ff VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+
+# Take the built abstract and models into the committed views, which
+# sign-off then holds equal to every later build
+update-views:
 	cp $(VIEWS_DIR)/fge.lef $(VIEWS_DIR)/fge_ss.lib $(VIEWS_DIR)/fge_ff.lib views/
 
 # Read the views back: the abstract against the GDS, the models against flat timing
@@ -166,7 +170,7 @@ bench:
 
 # Whole sign-off on the final layout, from a clean checkout, then the
 # project's own checks of what sign-off does not measure
-signoff: $(BUILD_DIR)/final.gds
+signoff: $(BUILD_DIR)/final.gds views
 	$(SIGNOFF) -j 8; status=$$?; $(MAKE) --no-print-directory final-checks && exit $$status
 
 final-checks: $(BUILD_DIR)/final.gds

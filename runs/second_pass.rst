@@ -123,3 +123,22 @@ The drop is not in the cells' grid. The worst supply terminals are those of Q3 a
 17.8 mV, while no cell in the south-west drops more than 4.7 mV. Each macro's 2 mW enters at its M4 supply
 bars, which reach the core grid only through the M5 straps of the macro grid. The next change of the grid is
 therefore over the queue macros.
+
+Hand-off views
+--------------
+
+``make views`` built the abstract, both netlists, SPEF and the two Liberty models from R2's final database,
+each corner in its own session (3 minutes each), and ``make check-views`` read them back:
+
+.. code-block:: text
+
+   PASS: outline and 191 pin shapes of 171 pins agree
+   output late arrival      101            -0.72 ps  scan_out[0] (359.45, 358.73)
+   PASS: 316 port figures of views/fge_ss.lib agree with flat timing at SS within 1.0 ps (outputs 1% where more)
+   output early arrival     101            -0.66 ps  dn_tdata[8] (265.93, 265.27)
+   PASS: 316 port figures of views/fge_ff.lib agree with flat timing at FF within 1.0 ps (outputs 1% where more)
+
+The miss of the placed trial at ``dn_tlast`` (20 ps) is gone, since its port buffer now starts at its pin.
+The LEF and both models are committed in ``views/``, and sign-off's rebuilt check passed on them. The post-tree
+repair changed after R2 (1fd1072), so the next build's views will differ until ``make update-views`` takes them
+in with that build's sign-off run.
