@@ -557,9 +557,9 @@ Known limits
 ============
 
 * The block is routed but not signed off. Its whole sign-off run (W2) leaves the IR drop (3.44% and 3.66%),
-  hold at FF on 12 ``scan_in`` paths (-5.8 ps) and the slew of 79 scan enable pins open. The views have not
-  yet been built from the routed database, and ``make check-views`` has not run on them.
-* The pins table and the macro places come from the placed database, not yet from the final one.
+  hold at FF on 12 ``scan_in`` paths (-5.8 ps) and the slew of 79 scan enable pins open. The committed views
+  come from that layout (R2) and pass ``make check-views``.
+* The macro places in section Macros come from the placed database; they are fixed from the floorplan on.
 * The FF model's output tables are lowered to the early clock-to-output, so setup through the outputs at FF
   is optimistic (section Hand-off views). Use the SS model for setup.
 * The models are written in ``func`` mode. ``scan_en`` and ``test_mode`` carry no arcs, and neither do the
