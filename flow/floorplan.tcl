@@ -195,14 +195,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9. Narrow M7 straps under the M9 straps join M6 to M8, because pdngen
 # leaves M6 unconnected when asked to stack vias from M6 to M8. The cut
 # pitches keep the via arrays within the spacing of V6 and V8.
+# M7 to M9 repeat every 10.8 um. At 21.6 um the queue macros' 2 mW each
+# reached M7 only along M6 straps up to 11 um long, and sign-off's drop was
+# 3.44% on VDD and 3.66% on VSS (W2); the same solve on R2's placement with
+# the grid at 10.8 um gave 1.14% on VDD (runs/ir_grid.rst).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.4 -pitch 21.6 -offset 4.528
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.4 -pitch 10.8 -offset 4.528
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

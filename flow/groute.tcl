@@ -26,7 +26,10 @@ puts [format "Global routes: setup at SS %.1f ps, hold at FF %.1f ps" {*}$route_
 
 # Repair on the global routes, then route again only the nets that moved
 set cells_before [llength [$block getInsts]]
+# The scan enable nets are repaired too, as after the tree
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -34,6 +37,16 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 5 -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+
+# Hold in scan shift again on the global routes. Its repair before routing
+# left the scan_in ports 5.8 ps short at FF in sign-off's shift mode (W2), the
+# only hold misses of that run, since routing changed the port nets after it.
+read_strict flow/fge_shift.sdc
+estimate_parasitics -global_routing
+set shift_slack [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
+puts [format "Scan shift on global routes: hold at FF %.1f ps" $shift_slack]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+read_constraints
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
@@ -48,6 +61,7 @@ global_connect
 set report [open [file join $build_dir 8_groute_report.txt] w]
 puts $report [format "global routes before repair  setup at SS %.1f ps  hold at FF %.1f ps" {*}$route_slack]
 puts $report "cells added by repair $repair_cells"
+puts $report [format "scan shift on global routes before its repair  hold at FF %.1f ps" $shift_slack]
 foreach {label side corner} {"setup at SS" max ss "hold at FF " min ff} {
   set scene [sta::find_scene $corner]
   puts $report [format "%s  worst %.1f ps  total %.1f ps" $label \
