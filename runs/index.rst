@@ -209,6 +209,36 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 0 judged
      - 124,694
      - IR drop 3.44% VDD, 3.66% VSS
+   * - I1
+     - cdc6c77 (trial on R2's global-route database)
+     - supply grid and drop solve
+     -
+     -
+     -
+     -
+     -
+     - 124,694
+     - drop 1.14% VDD, 1.51% VSS with M7 to M9 every 10.8 um
+   * - R3
+     - cdc6c77
+     - GDS
+     - +5.0 (global route)
+     - 0
+     - +2.8 (global route)
+     - 0
+     - 0 (router)
+     - 124,680
+     - 57.0%, insertion 261.4 ps max, skew 53.7 ps
+   * - W3
+     - R3, configuration of cdc6c77
+     - whole sign-off
+     - +9.5
+     - 0
+     - -1.6 (FF)
+     -
+     - 0 judged
+     - 124,680
+     - IR drop 1.14% VDD, 1.51% VSS
    * - C3
      - f35d3a1, clean clone
      - CI: function checks, global placement, early sign-off, own checks
@@ -233,4 +263,6 @@ Records:
 - ``first_full_pass.rst``: S4, P5, R1 and W1, the first routed layout and its whole sign-off run.
 - ``second_pass.rst``: P6, T11, R2 and W2, the routed H-tree with the buffered scan enable and its whole
   sign-off run.
-- ``eco.rst``: E1, the first run of the ECO stage, which crashed in detailed routing.
+- ``eco.rst``: E1 to E4, the ECO stage: detailed routing of added cells, and the flavour-swap ECO.
+- ``ir_grid.rst``: I1, the supply grid over the queue macros.
+- ``third_pass.rst``: R3 and W3, the denser upper grid, and the whole sign-off run.
