@@ -10,7 +10,7 @@ export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(op
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/fge_func.sdc flow/fge_shift.sdc
 
-.PHONY: all synth floorplan scan global place cts repair groute droute fill final signoff \
+.PHONY: all synth floorplan scan global place cts repair groute droute fill eco final signoff \
         check-floorplan clock-report utilization views update-views check-views final-checks clean-flow FORCE \
         bench function cases early checks xcheck scan-shift vt-share ci
 
@@ -27,6 +27,7 @@ repair: $(BUILD_DIR)/7_repair.odb
 groute: $(BUILD_DIR)/8_groute.odb
 droute: $(BUILD_DIR)/9_droute.odb
 fill: $(BUILD_DIR)/10_fill.odb
+eco: $(BUILD_DIR)/11_eco.odb
 final: $(BUILD_DIR)/final.gds
 
 # Each stage keeps a stamp with the hash of its inputs, rewritten only when
@@ -112,6 +113,15 @@ $(BUILD_DIR)/10_fill.stamp: $(BUILD_DIR)/9_droute.odb flow/fill.tcl $(FLOW_COMMO
 
 $(BUILD_DIR)/10_fill.odb: $(BUILD_DIR)/10_fill.stamp
 	$(call run,10_fill,$(OPENROAD) flow/fill.tcl)
+
+# Timing ECO on the routed database by threshold flavour, no routing
+# (runs/eco.rst); not yet in the chain to the final database, since it has
+# closed nothing so far (E4)
+$(BUILD_DIR)/11_eco.stamp: $(BUILD_DIR)/10_fill.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/11_eco.odb: $(BUILD_DIR)/11_eco.stamp
+	$(call run,11_eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/10_fill.odb flow/final.tcl flow/stream.sh flow/layout_image.py $(FLOW_COMMON) FORCE
 	$(stamp)

@@ -30,3 +30,70 @@ while its port buffer's neighbours moved. The stage is therefore not part of the
 also took in 2,342 endpoints for 55 that missed, which is more change than an ECO should make. The next
 attempt destroys the wires of every net on a cell that moved or changed, repairs with a smaller margin, and
 runs on R2, which the ECO is meant for.
+
+Second and third attempts (E2, E3): route only what changed
+-----------------------------------------------------------
+
+E2 ran the stage of E1 on R2 with the wires of every net on a new, resized or moved cell dropped, hold repaired
+in both modes with a 2 ps margin, and slew repaired with the scan-enable case analysis lifted. Its extraction
+read func hold -5.1 ps and shift hold -1.2 ps (W2: -5.8 ps). The repairs were small:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 15 buffers in 9 nets.
+   [INFO RSZ-0032] Inserted 8 hold buffers.      (shift)
+   [INFO RSZ-0032] Inserted 44 hold buffers.     (func)
+   ECO added, resized or moved 67 cells
+   Routing 128 nets again
+
+The detailed router then read 921,184 guides, assigned tracks to 534,757 vertical wires and went on as if every
+net were unrouted: 1,524,876 violations at 40% of its first pass and 24 GB, after 48 minutes. It was stopped.
+The router routes every net that has guides, wires or not. This is also what E1 met.
+
+Two trials on the platform's small example design (``gcd``, 444 nets, in a scratch folder) showed the router's
+behaviour, with 13 nets changed by a forced hold repair:
+
+.. code-block:: text
+
+   same session, second detailed_route        all nets routed again (track assignment on 1,469 wires)
+   new session, guides kept only on the 13    13 nets routed, violations rose from 4 to 75 in 60 passes
+   new session, guides kept on the 13 and     282 nets routed, 0 violations in 4 passes
+     on every net within 2 um of a changed cell, wires dropped there
+
+E3 ran the last of these on R3 (38 cells changed, 69 nets, and 6,153 neighbours within 2 um routed again, the
+guides of 119,196 nets cleared). On the full block the router again reported the whole design as violating
+(2,820,515 violations at 90% of its first pass, 26 GB) and was stopped. A net that keeps its wires but has no
+guides is not left alone at this size.
+
+So an ECO that adds cells costs a whole detailed route here (an hour on twelve threads), which is a new route
+of the block and not an ECO.
+
+Fourth attempt (E4): threshold flavours only
+--------------------------------------------
+
+The cells of the three flavours share their layout, so a swap leaves every wire, via and filler in place.
+``flow/eco.tcl`` now does only that, on its own extraction of R3's filled database (the extraction gave W3's
+setup and hold to the tenth of a picosecond: +9.5 ps and -1.6 ps). In rounds, until nothing changes, it speeds
+by one flavour the drivers of pins within 5 ps of the slew limit, and slows by one flavour the cells of every
+hold path within 3 ps in func and in shift whose setup slack through them stays above 25 ps. The stage is
+``make eco`` (``build/fge/11_eco.odb``); it is not yet in the chain to the final database.
+
+It took three tries on R3:
+
+.. code-block:: text
+
+   try 1  crashed in the timer on its first query after a bare swapMaster; replace_cell keeps the graph
+   try 2  39 swaps: setup +9.5 -> -2.7 ps, hold -1.6 -> +0.1 ps. The paths from scan_in are timed against
+          a register's clock pin, so their pin lists carry that clock path, and 27 tree buffers were slowed.
+   try 3  clock network left out: 9 swaps, setup +9.5 ps, hold -1.6 -> -1.3 ps, then no more candidates
+
+Try 3 fixed the ``scan_in`` paths (``scan_in_buffer_7`` to the slow flavour) and left two endpoints in
+``u_idct`` at -1.3 ps whose cells are either already of the slow flavour or within 25 ps of setup. Of the
+slew misses it could reach only drivers; the constant-0 net's 541 ps comes from its length, which no flavour
+changes. Its own slew count is not reported: the stage sets its limit on the whole design, which also takes in
+clock pins that the libraries allow more (461 pins over 320 ps by that count against sign-off's 36).
+
+No whole sign-off run was made on its result, since it closes neither open check. Hold at -1.3 ps and the tie
+net's slew need cells added, and adding cells here costs a whole detailed route (E2, E3); the next pass
+therefore fixes both before routing: one tie cell for each group of loads, and more hold margin on the paths
+from the scan ports.

@@ -239,6 +239,26 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 0 judged
      - 124,680
      - IR drop 1.14% VDD, 1.51% VSS
+   * - E2, E3
+     - flow/eco.tcl before this commit's, on R2 and R3
+     - ECO with added cells, stopped in detailed routing
+     - +8.0, +9.5 (own extraction)
+     -
+     - -5.1, -1.6 (own extraction)
+     -
+     - millions (router)
+     -
+     - the router routes every net again
+   * - E4
+     - 6fb5579 (the flow/eco.tcl of E4 without its slew count line, and with clock drivers kept from slew swaps), on R3
+     - ECO by threshold flavour, no routing
+     - +9.5 (own extraction)
+     -
+     - -1.3 (own extraction)
+     -
+     -
+     - 124,680
+     - 9 swaps; not signed off
    * - C3
      - f35d3a1, clean clone
      - CI: function checks, global placement, early sign-off, own checks

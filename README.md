@@ -12,40 +12,43 @@ with nine SRAM macros.
 The picture is the routed and filled layout of run R2 (flow of b507dbe, runs/index.rst), drawn by
 flow/layout_image.py: each unit in its colour, clock tree cells in black, and the nine macros named. The line
 buffers sit on the west edge, the frame totals (FT) on the east edge, the overlap-add macros in the south-east
-corner and the region queue in the north-east.
+corner and the region queue in the north-east. R3 has the same placement of units; its picture is
+`build/fge/final.png` of that run and is not committed yet.
 
 ## Status
 
-The design is **not signed off**. The second pass (R2) is routed to zero router violations, filled, streamed
-to GDS and judged by a whole `signoff run signoff/fge.toml` in both modes (W2), which ended in SIGNOFF OPEN:
-25 checks pass, and IR drop, hold at FF and slew stay open in `signoff/pending`. R2 builds the buffered
-H-tree of T10, which meets the clock caps after routing. The first pass (R1, T3 tree) and its run W1 are kept
-in the records.
+The design is **not signed off**. The third pass (R3, flow of cdc6c77) is routed to zero router violations,
+filled, streamed to GDS and judged by a whole `signoff run signoff/fge.toml` in both modes (W3), which ended
+in SIGNOFF FAIL with 26 checks passed: IR drop is now met (its pending row was removed after the run, which is
+why ir failed), and hold at FF and slew stay open in `signoff/pending`. An ECO stage on the routed database
+(`make eco`, `flow/eco.tcl`) swaps threshold flavours without routing again. On R3 it took hold from -1.6 to
+-1.3 ps on its own extraction and cannot reach the rest (run E4, runs/eco.rst), so it is not yet in the chain
+to the final database, and no sign-off run was made on its result.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup met in both modes at every corner (+8.0 ps at SS); hold at FF -5.8 ps on 12 endpoints from `scan_in` ports (not met) | W2 on R2, b507dbe |
-| Scan shift at 200 MHz | setup met (+2,756 ps); hold as above | W2 on R2, b507dbe |
-| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W2 |
-| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 124,694 routed | S4, R2 |
+| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup met in both modes at every corner (+9.5 ps at SS); hold at FF -1.6 ps on 4 endpoints from `scan_in` ports (not met) | W3 on R3, cdc6c77 |
+| Scan shift at 200 MHz | setup met; hold as above | W3 on R3, cdc6c77 |
+| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W3 |
+| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 124,680 routed | S4, R3 |
 | `LANES` within 4 to 8, nearest the planned size | 4 (122,189 cells at 6) | S2, S3 |
-| SLVT at most 32% of cells | 2.55% of 124,694 routed cells | R2 |
-| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 57.0% routed | P6, R2 |
+| SLVT at most 32% of cells | 2.53% of 124,680 routed cells | R3 |
+| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 57.0% routed | P6, R3 |
 | Pins: samples west, denoised east, records north | held by the floorplan check | P6 |
-| Insertion delay at most 350 ps, skew at most 80 ps at every sink | 208.7 to 264.5 ps, skew 55.7 ps (own clock report on sign-off's SS parasitics) | R2, W2 |
-| Port registers near the mean clock arrival, clock slew | within 24.1 ps of the mean; sign-off's clocks check passes | R2, W2 |
-| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 3.44%, VSS 3.66%, at the supply terminals of Q3 and Q0 (not met) | W2 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | W2 |
-| Routing, DRC, LVS | no router marker, open or short; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | W2 |
-| Slew, capacitance, fanout | 79 scan enable pins of copied clock gates over the slew limit (539 ps against 320 ps); capacitance met | W2 |
-| Equivalence, RTL match, gate-level runs, structure | pass; gate-level runs from three random starts and from all ones | W2 |
-| Power on the sustained workload | 81.9 mW at TT (the SRAM figures are estimates) | W2 |
-| Coverage 90% of lines and branches | 99.1% of lines, 97.6% of branches | W2 |
-| Mutants 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20, 2 survivors listed | W2 |
-| No control output unknown after reset | four-state check passes on the synthesized netlist | C3 |
+| Insertion delay at most 350 ps, skew at most 80 ps at every sink | 207.6 to 261.4 ps, skew 53.7 ps (own clock report on sign-off's SS parasitics) | R3, W3 |
+| Port registers near the mean clock arrival, clock slew | within 19.8 ps of the mean; clock pin slew at most 53.3 ps; sign-off's clocks check passes | R3, W3 |
+| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 1.14%, VSS 1.51% (met) | W3 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | W3 |
+| Routing, DRC, LVS | no router marker, open or short; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | W3 |
+| Slew, capacitance, fanout | 36 pins over the slew limit at SS, worst 541 ps against 320 ps on the single constant-0 net (not met); capacitance met | W3 |
+| Equivalence, RTL match, gate-level runs, structure | pass | W3 |
+| Power on the sustained workload | 81.9 mW at TT (the SRAM figures are estimates) | W3 |
+| Coverage 90% of lines and branches | pass | W3 |
+| Mutants 26 of 30 and 14 of 20 | pass, 2 survivors listed | W3 |
+| No control output unknown after reset | four-state check passes on the synthesized netlist | R3 (`make final-checks`) |
 
 The runs are listed in [runs/index.rst](runs/index.rst), each with its commit, and `runs/signoff.csv` holds
-the figures of W2. Every miss stands in `signoff/pending` with its figure and cause.
+the figures of W3. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Known limits
 
@@ -62,6 +65,10 @@ the figures of W2. Every miss stands in `signoff/pending` with its figure and ca
 - Two mutants survive: the 24-bit bin count's saturation, which needs 16.7 million updates (the formal check
   in `tests/formal` covers it, and a bench run would take about 760 s), and the top bit of the fitter's update
   counter decrement, which no input sets at four lanes (design review, finding M1).
+- Synthesis ties every constant-0 pin with one cell (`hilomap -singleton`), so one net crosses the die and
+  misses the slew limit at its far end (W3); one tie cell for each group of loads is the fix, from synthesis.
+- The detailed router of this OpenROAD routes every net again when cells are added after routing, so the
+  ECO stage only swaps threshold flavours (runs/eco.rst).
 - The scan chains are stitched by location before the clock tree exists, so most links join flops on
   different leaves, and about 3,600 hold buffers sit on scan links (runs/clock_tree.rst).
 - Icarus cannot read the RTL, so the four-state check runs on the synthesized netlist only.
@@ -81,14 +88,16 @@ every generated file and is never committed.
 | `make ci` | The test command, as CI runs it: sign-off of the function checks, the flow through global placement, `signoff run --early` and the floorplan check |
 | `make signoff` | The whole flow from a clean checkout to the routed GDS (`build/fge/final.gds`), then `signoff run signoff/fge.toml` |
 | `make final` | The flow alone: synthesis, floorplan, scan, placement, clock tree, post-tree repair, global and detailed route, fill, final database and GDS |
+| `make eco` | The flavour-swap ECO on the filled database (`build/fge/11_eco.odb`), not yet used by `make final` |
 | `make views`, `make check-views`, `make update-views` | The hand-off views of the final layout, their read-back against the GDS and flat timing, and their copy into `views/` |
 | `make clock-report`, `make utilization`, `make checks` | The project's own checks: insertion and skew by sink group, utilization, four-state reset check, scan shift, SLVT share |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 The flow keeps a database after each stage in `build/fge` and reruns a stage only when the content of its
-inputs changes. On 8 threads (12 for detailed routing) the flow takes about 4 hours to GDS, of which
-detailed routing takes 1.6 hours, and a whole sign-off run about an hour more.
+inputs changes. On 8 threads (12 for detailed routing) the flow took 2.5 hours from the floorplan to GDS in
+R3, of which detailed routing took an hour and global routing with its repair 43 minutes, and a whole
+sign-off run about an hour more (W3).
 
 ## Contents
 
