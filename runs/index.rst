@@ -250,7 +250,7 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      - the router routes every net again
    * - E4
-     - 6fb5579 (the flow/eco.tcl of E4 without its slew count line, and with clock drivers kept from slew swaps), on R3
+     - 84abec0 (the flow/eco.tcl of E4 without its slew count line, and with clock drivers kept from slew swaps), on R3
      - ECO by threshold flavour, no routing
      - +9.5 (own extraction)
      -
