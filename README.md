@@ -9,11 +9,10 @@ with nine SRAM macros.
 
 ![Routed fge](doc/images/fge_routed.png)
 
-The picture is the routed and filled layout of run R2 (flow of b507dbe, runs/index.rst), drawn by
+The picture is the routed and filled layout of run R3 (flow of cdc6c77, runs/index.rst), drawn by
 flow/layout_image.py: each unit in its colour, clock tree cells in black, and the nine macros named. The line
 buffers sit on the west edge, the frame totals (FT) on the east edge, the overlap-add macros in the south-east
-corner and the region queue in the north-east. R3 has the same placement of units; its picture is
-`build/fge/final.png` of that run and is not committed yet.
+corner and the region queue in the north-east.
 
 ## Status
 
