@@ -185,6 +185,24 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# One tie cell for each load. Synthesis ties every constant to a single
+# cell (hilomap -singleton), whose constant-0 net ran from the west line
+# buffers to the frame-totals macro on the east edge, 541 ps at its far
+# end against the 320 ps limit at SS (W3). Global placement then puts each
+# new tie cell beside its load.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie tie_cell tie_port
+  set tie_lib [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+  repair_tie_fanout -separation 0 $tie_lib/$tie_cell/$tie_port
+}
+set tie_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+    incr tie_count
+  }
+}
+puts "Tie cells after repair_tie_fanout: $tie_count"
+
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -239,4 +257,5 @@ puts $report [format "aspect         %.3f" [expr {$core_width / $core_height}]]
 puts $report [format "cell area      %.1f um2 (scan flops counted)" [expr {$cell_area - $macro_area}]]
 puts $report [format "macro area     %.1f um2" $macro_area]
 puts $report [format "utilization    %.1f%%" [expr {100 * $cell_area / ($core_width * $core_height)}]]
+puts $report "tie cells      $tie_count (one for each load)"
 close $report

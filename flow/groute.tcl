@@ -28,7 +28,9 @@ puts [format "Global routes: setup at SS %.1f ps, hold at FF %.1f ps" {*}$route_
 set cells_before [llength [$block getInsts]]
 # The scan enable nets are repaired too, as after the tree
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+# A slew margin of 10%: 29 pins came within 25 ps over the 320 ps limit at
+# SS after extraction (W3), among them the scan enable at the clock gates
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
@@ -36,7 +38,12 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 5 -max_buffer_percent $max_buffer_percent
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+# Hold is repaired here, the last time before routing, with 10 ps of margin
+# in place of the 5 ps of the earlier stages: with 5 ps, sign-off on the
+# routed layout found 4 endpoints short by up to 1.6 ps at FF (W3), the
+# worst from scan_in[7]
+set route_hold_margin 10
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $max_buffer_percent
 
 # Hold in scan shift again on the global routes. Its repair before routing
 # left the scan_in ports 5.8 ps short at FF in sign-off's shift mode (W2), the
@@ -45,7 +52,7 @@ read_strict flow/fge_shift.sdc
 estimate_parasitics -global_routing
 set shift_slack [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
 puts [format "Scan shift on global routes: hold at FF %.1f ps" $shift_slack]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $max_buffer_percent
 read_constraints
 global_route -start_incremental
 detailed_placement
