@@ -143,6 +143,7 @@ views: $(BUILD_DIR)/final.gds flow/views.tcl
 # sign-off then holds equal to every later build
 update-views:
 	cp $(VIEWS_DIR)/fge.lef $(VIEWS_DIR)/fge_ss.lib $(VIEWS_DIR)/fge_ff.lib views/
+	$(OPENROAD) scripts/pin_table.tcl
 
 # Read the views back: the abstract against the GDS, the models against flat timing
 check-views:

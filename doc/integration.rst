@@ -178,8 +178,8 @@ of insertion delay and 60 ps of skew at SS, and both caps apply to every sink of
    * - Pre-route estimate at SS (run T10, placed database of commit 40b3210, clock wires estimated on M5 and
        M6)
      - Insertion 230.8 to 276.4 ps, mean 258.6 ps, skew 45.5 ps
-   * - Insertion delay at SS, routed (run R2, flow of b507dbe, sign-off's SS parasitics)
-     - 208.7 to 264.5 ps, mean 237.2 ps, skew 55.7 ps
+   * - Insertion delay at SS, routed (run R4, flow of 83463ee, sign-off's SS parasitics of run W4)
+     - 211.3 to 254.2 ps, mean 236.4 ps, skew 42.9 ps
 
 Run T10 is described in the run record First clock trees, section Own tree.
 
@@ -286,8 +286,8 @@ discards sample beats until the next frame start. Each instance can be reset on 
 Power
 =====
 
-The supply pins are the block's M9 straps, 11 for VDD and 11 for VSS, each 1.6 um wide and running the full
-height of the core. Each VSS strap has its VDD strap 3.6 um to the east, and the pairs repeat at 21.6 um.
+The supply pins are the block's M9 straps, 21 for VDD and 21 for VSS, each 1.6 um wide and running the full
+height of the core. Each VSS strap has its VDD strap 3.6 um to the east, and the pairs repeat at 10.8 um.
 Their positions are in the supply table of section Pins. Connect the SoC grid to every strap, with M9 straps in
 line with the block's or with straps on the layer above.
 
@@ -318,17 +318,17 @@ line with the block's or with straps on the layer above.
    * - M7
      - Vertical
      - 0.544
-     - 21.6
+     - 10.8
      - Straps under the M9 straps that join M6 to M8
    * - M8
      - Horizontal
      - 1.6
-     - 21.6
+     - 10.8
      - Straps
    * - M9
      - Vertical
      - 1.6
-     - 21.6
+     - 10.8
      - Straps and supply pins
    * - M5, macro grid
      - Vertical
@@ -342,9 +342,8 @@ with ideal supplies there, which is 21 mV on VDD and 21 mV on VSS.
 
 The 3% covers the block's own grid alone. In the SoC the drop of the SoC grid down to the block's M9 straps
 adds to it, so the SoC's supply budget must leave room for both. The SoC's share is the SoC's to set, and it
-is not part of this block's sign-off. On the routed block (run W2) the workload takes 81.9 mW at TT, and the
-drop is 3.44% on VDD and 3.66% on VSS, worst at the supply terminals of the queue macros Q3 and Q0. Both are
-over the block's 3%, and the grid over the queue macros is being changed.
+is not part of this block's sign-off. On the routed block (run W4 on R4) the workload takes 82.1 mW at TT, and
+the drop is 1.18% on VDD and 1.51% on VSS, the latter worst at the supply terminals of the queue macro Q2.
 
 Macros
 ======
@@ -556,9 +555,9 @@ records carry no instance identifier, so the bridge must keep the two records st
 Known limits
 ============
 
-* The block is routed but not signed off. Its whole sign-off run (W2) leaves the IR drop (3.44% and 3.66%),
-  hold at FF on 12 ``scan_in`` paths (-5.8 ps) and the slew of 79 scan enable pins open. The committed views
-  come from that layout (R2) and pass ``make check-views``.
+* The block is routed but not signed off. Its whole sign-off run (W4 on R4) leaves 8 pins over the slew limit
+  at SS, by 8.4 ps at most, on a scan-enable branch and one flop's output net; every other check passes. The
+  committed views come from that layout (R4).
 * The macro places in section Macros come from the placed database; they are fixed from the floorplan on.
 * The FF model's output tables are lowered to the early clock-to-output, so setup through the outputs at FF
   is optimistic (section Hand-off views). Use the SS model for setup.

@@ -239,6 +239,26 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 0 judged
      - 124,680
      - IR drop 1.14% VDD, 1.51% VSS
+   * - R4
+     - 83463ee
+     - GDS
+     - +5.2 (global route)
+     - 0
+     - +8.9 (global route)
+     - 0
+     - 0 (router)
+     - 128,841
+     - 57.8%, insertion 254.2 ps max, skew 42.9 ps
+   * - W4
+     - R4, configuration of 83463ee
+     - whole sign-off
+     - +5.6
+     - 0
+     - +2.8 (FF)
+     -
+     - 0 judged
+     - 128,841
+     - slew 8 pins at SS, worst 328.4 ps; IR drop 1.18% VDD, 1.51% VSS
    * - E2, E3
      - flow/eco.tcl before this commit's, on R2 and R3
      - ECO with added cells, stopped in detailed routing
@@ -286,3 +306,4 @@ Records:
 - ``eco.rst``: E1 to E4, the ECO stage: detailed routing of added cells, and the flavour-swap ECO.
 - ``ir_grid.rst``: I1, the supply grid over the queue macros.
 - ``third_pass.rst``: R3 and W3, the denser upper grid, and the whole sign-off run.
+- ``fourth_pass.rst``: R4 and W4, one tie cell for each load and margins on the global routes.

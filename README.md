@@ -9,45 +9,44 @@ with nine SRAM macros.
 
 ![Routed fge](doc/images/fge_routed.png)
 
-The picture is the routed and filled layout of run R3 (flow of cdc6c77, runs/index.rst), drawn by
+The picture is the routed and filled layout of run R4 (flow of 83463ee, runs/index.rst), drawn by
 flow/layout_image.py: each unit in its colour, clock tree cells in black, and the nine macros named. The line
 buffers sit on the west edge, the frame totals (FT) on the east edge, the overlap-add macros in the south-east
 corner and the region queue in the north-east.
 
 ## Status
 
-The design is **not signed off**. The third pass (R3, flow of cdc6c77) is routed to zero router violations,
-filled, streamed to GDS and judged by a whole `signoff run signoff/fge.toml` in both modes (W3), which ended
-in SIGNOFF FAIL with 26 checks passed: IR drop is now met (its pending row was removed after the run, which is
-why ir failed), and hold at FF and slew stay open in `signoff/pending`. An ECO stage on the routed database
-(`make eco`, `flow/eco.tcl`) swaps threshold flavours without routing again. On R3 it took hold from -1.6 to
--1.3 ps on its own extraction and cannot reach the rest (run E4, runs/eco.rst), so it is not yet in the chain
-to the final database, and no sign-off run was made on its result.
+The design is **not signed off**. The fourth pass (R4, flow of 83463ee) is routed to zero router violations,
+filled, streamed to GDS and judged by a whole `signoff run signoff/fge.toml` in both modes (W4), which ended
+in SIGNOFF FAIL with 28 checks passed and one failed: slew, on 8 pins at SS (worst 328.4 ps against 320 ps)
+on two nets, which stands in `signoff/pending`. Setup, hold, IR drop, DRC, LVS and every other check pass.
+The flavour-swap ECO stage (`make eco`, `flow/eco.tcl`) works on the routed database without routing again
+and is the next step for the slew misses (runs/eco.rst).
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup met in both modes at every corner (+9.5 ps at SS); hold at FF -1.6 ps on 4 endpoints from `scan_in` ports (not met) | W3 on R3, cdc6c77 |
-| Scan shift at 200 MHz | setup met; hold as above | W3 on R3, cdc6c77 |
-| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W3 |
-| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 124,680 routed | S4, R3 |
+| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup +5.6 ps at SS, hold +2.8 ps at FF, met in both modes at every corner | W4 on R4, 83463ee |
+| Scan shift at 200 MHz | setup met; hold +2.8 ps at FF | W4 on R4, 83463ee |
+| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W4 |
+| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 128,841 routed | S4, R4 |
 | `LANES` within 4 to 8, nearest the planned size | 4 (122,189 cells at 6) | S2, S3 |
-| SLVT at most 32% of cells | 2.53% of 124,680 routed cells | R3 |
-| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 57.0% routed | P6, R3 |
+| SLVT at most 32% of cells | 2.48% of 128,841 routed cells | R4 |
+| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 57.8% routed | P6, R4 |
 | Pins: samples west, denoised east, records north | held by the floorplan check | P6 |
-| Insertion delay at most 350 ps, skew at most 80 ps at every sink | 207.6 to 261.4 ps, skew 53.7 ps (own clock report on sign-off's SS parasitics) | R3, W3 |
-| Port registers near the mean clock arrival, clock slew | within 19.8 ps of the mean; clock pin slew at most 53.3 ps; sign-off's clocks check passes | R3, W3 |
-| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 1.14%, VSS 1.51% (met) | W3 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | W3 |
-| Routing, DRC, LVS | no router marker, open or short; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | W3 |
-| Slew, capacitance, fanout | 36 pins over the slew limit at SS, worst 541 ps against 320 ps on the single constant-0 net (not met); capacitance met | W3 |
-| Equivalence, RTL match, gate-level runs, structure | pass | W3 |
-| Power on the sustained workload | 81.9 mW at TT (the SRAM figures are estimates) | W3 |
-| Coverage 90% of lines and branches | pass | W3 |
-| Mutants 26 of 30 and 14 of 20 | pass, 2 survivors listed | W3 |
-| No control output unknown after reset | four-state check passes on the synthesized netlist | R3 (`make final-checks`) |
+| Insertion delay at most 350 ps, skew at most 80 ps at every sink | 211.3 to 254.2 ps, skew 42.9 ps (own clock report on sign-off's SS parasitics) | R4, W4 |
+| Port registers near the mean clock arrival, clock slew | within 10.8 ps of the mean; clock pin slew at most 51.7 ps; sign-off's clocks check passes | R4, W4 |
+| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 1.18%, VSS 1.51% (met) | W4 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | W4 |
+| Routing, DRC, LVS | no router marker, open or short; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | W4 |
+| Slew, capacitance, fanout | 8 pins over the slew limit at SS, worst 328.4 ps against 320 ps, on a scan-enable branch and one flop's output net (not met); capacitance met | W4 |
+| Equivalence, RTL match, gate-level runs, structure | pass | W4 |
+| Power on the sustained workload | 82.1 mW at TT (the SRAM figures are estimates) | W4 |
+| Coverage 90% of lines and branches | pass | W4 |
+| Mutants 26 of 30 and 14 of 20 | pass, 2 survivors listed | W4 |
+| No control output unknown after reset | four-state check passes on the synthesized netlist | R4 (`make final-checks`) |
 
 The runs are listed in [runs/index.rst](runs/index.rst), each with its commit, and `runs/signoff.csv` holds
-the figures of W3. Every miss stands in `signoff/pending` with its figure and cause.
+the figures of W4. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Known limits
 
@@ -64,8 +63,6 @@ the figures of W3. Every miss stands in `signoff/pending` with its figure and ca
 - Two mutants survive: the 24-bit bin count's saturation, which needs 16.7 million updates (the formal check
   in `tests/formal` covers it, and a bench run would take about 760 s), and the top bit of the fitter's update
   counter decrement, which no input sets at four lanes (design review, finding M1).
-- Synthesis ties every constant-0 pin with one cell (`hilomap -singleton`), so one net crosses the die and
-  misses the slew limit at its far end (W3); one tie cell for each group of loads is the fix, from synthesis.
 - The detailed router of this OpenROAD routes every net again when cells are added after routing, so the
   ECO stage only swaps threshold flavours (runs/eco.rst).
 - The scan chains are stitched by location before the clock tree exists, so most links join flops on
@@ -94,9 +91,9 @@ every generated file and is never committed.
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 The flow keeps a database after each stage in `build/fge` and reruns a stage only when the content of its
-inputs changes. On 8 threads (12 for detailed routing) the flow took 2.5 hours from the floorplan to GDS in
-R3, of which detailed routing took an hour and global routing with its repair 43 minutes, and a whole
-sign-off run about an hour more (W3).
+inputs changes. On 8 threads (12 for detailed routing) the flow took 2.8 hours from the floorplan to GDS in
+R4, of which global routing with its repair took 77 minutes and detailed routing 55, and a whole sign-off
+run 49 minutes more (W4).
 
 ## Contents
 
