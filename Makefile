@@ -115,15 +115,14 @@ $(BUILD_DIR)/10_fill.odb: $(BUILD_DIR)/10_fill.stamp
 	$(call run,10_fill,$(OPENROAD) flow/fill.tcl)
 
 # Timing ECO on the routed database by threshold flavour, no routing
-# (runs/eco.rst); not yet in the chain to the final database, since it has
-# closed nothing so far (E4)
+# (runs/eco.rst), in the chain to the final database since E5
 $(BUILD_DIR)/11_eco.stamp: $(BUILD_DIR)/10_fill.odb flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/11_eco.odb: $(BUILD_DIR)/11_eco.stamp
 	$(call run,11_eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/10_fill.odb flow/final.tcl flow/stream.sh flow/layout_image.py $(FLOW_COMMON) FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/11_eco.odb flow/final.tcl flow/stream.sh flow/layout_image.py $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.stamp

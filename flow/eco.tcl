@@ -8,7 +8,8 @@
 #
 # On an extraction of the routed layout, with margins over the spread between
 # this extraction and sign-off's:
-#   - a pin over the slew limit gets its driver one flavour faster;
+#   - a pin over the slew limit gets its driver one flavour faster, in each
+#     round while it stays over;
 #   - an endpoint short of hold at FF, in func or in shift, gets the cells of
 #     its worst hold path one flavour slower, each only if the setup slack at SS
 #     through it stays above a guard.
@@ -79,8 +80,10 @@ proc swap_flavour {inst direction} {
     return 0
   }
   regsub {_ASAP7_75t_(SL|L|R)$} $master "_ASAP7_75t_[lindex $order $index]" name
+  # The flow's dont-use list keeps repair from choosing a cell; a cell
+  # already in the netlist (a scan flop) may take its own other flavour
   foreach pattern $dont_use_cells {
-    if {[string match $pattern $name]} {
+    if {[string match $pattern $name] && ![string match $pattern $master]} {
       return 0
     }
   }
@@ -182,7 +185,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   foreach name [lsort -unique $drivers] {
-    if {[dict exists $swapped $name] || [clock_cell [$block findInst $name]]} continue
+    # A driver may be sped up again in a later round while its pins stay
+    # over (W4: one step from RVT left a scan enable buffer 8 ps over),
+    # never one that a hold swap slowed
+    if {([dict exists $swapped $name] && [dict get $swapped $name] ne "slew")
+        || [clock_cell [$block findInst $name]]} continue
     if {[swap_flavour [$block findInst $name] 1]} {
       dict set swapped $name slew
       incr slew_swaps

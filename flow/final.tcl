@@ -1,7 +1,7 @@
 # Final database of fge
 
 source flow/common.tcl
-load_stage 10_fill
+load_stage 11_eco
 set ::clock_tree_built 1
 read_constraints
 global_connect
