@@ -28,9 +28,11 @@ puts [format "Global routes: setup at SS %.1f ps, hold at FF %.1f ps" {*}$route_
 set cells_before [llength [$block getInsts]]
 # The scan enable nets are repaired too, as after the tree
 unset_case_analysis [get_ports {scan_en test_mode}]
-# A slew margin of 10%: 29 pins came within 25 ps over the 320 ps limit at
-# SS after extraction (W3), among them the scan enable at the clock gates
-repair_design -slew_margin 10
+# A slew margin of 20%. The routed wire adds more slew than these global
+# routes show: with 10%, a scan enable branch of 72 loads over 40 um reached
+# 333.8 ps at FF against the 320 ps limit, and a flop's QN net of 9 loads
+# 323.5 ps at SS (W4), up to 16% over the figure repaired here
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
