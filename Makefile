@@ -116,11 +116,12 @@ $(BUILD_DIR)/10_fill.odb: $(BUILD_DIR)/10_fill.stamp
 
 # Timing ECO on the routed database by threshold flavour, no routing
 # (runs/eco.rst), in the chain to the final database since E5
-$(BUILD_DIR)/11_eco.stamp: $(BUILD_DIR)/10_fill.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+$(BUILD_DIR)/11_eco.stamp: $(BUILD_DIR)/10_fill.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/11_eco.odb: $(BUILD_DIR)/11_eco.stamp
 	$(call run,11_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,11_eco_apply,$(OPENROAD) flow/eco_apply.tcl)
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/11_eco.odb flow/final.tcl flow/stream.sh flow/layout_image.py $(FLOW_COMMON) FORCE
 	$(stamp)

@@ -237,4 +237,14 @@ foreach name [lsort [dict keys $swapped]] {
 puts $report "\nHold at FF by unit in func, endpoints within 50 ps"
 report_units $report min ff
 close $report
-finish_stage 11_eco legal
+
+# The list of swaps, which flow/eco_apply.tcl applies to the filled database
+# in a session of its own. This session's database is never written: the
+# extraction rewrites the wires of every net in it (W5 on E5 streamed a GDS
+# with 19 wire pieces missing and 26,368 V1 enclosure markers), while the
+# swaps alone leave every wire as routed.
+set swap_list [open [file join $build_dir 11_eco_swaps.txt] w]
+foreach name [lsort [dict keys $swapped]] {
+  puts $swap_list "$name [[[$block findInst $name] getMaster] getName]"
+}
+close $swap_list

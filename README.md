@@ -83,8 +83,8 @@ every generated file and is never committed.
 |---|---|
 | `make ci` | The test command, as CI runs it: sign-off of the function checks, the flow through global placement, `signoff run --early` and the floorplan check |
 | `make signoff` | The whole flow from a clean checkout to the routed GDS (`build/fge/final.gds`), then `signoff run signoff/fge.toml` |
-| `make final` | The flow alone: synthesis, floorplan, scan, placement, clock tree, post-tree repair, global and detailed route, fill, final database and GDS |
-| `make eco` | The flavour-swap ECO on the filled database (`build/fge/11_eco.odb`), not yet used by `make final` |
+| `make final` | The flow alone: synthesis, floorplan, scan, placement, clock tree, post-tree repair, global and detailed route, fill, flavour-swap ECO, final database and GDS |
+| `make eco` | The flavour-swap ECO on the filled database (`build/fge/11_eco.odb`), from which `make final` writes the final database |
 | `make views`, `make check-views`, `make update-views` | The hand-off views of the final layout, their read-back against the GDS and flat timing, and their copy into `views/` |
 | `make clock-report`, `make utilization`, `make checks` | The project's own checks: insertion and skew by sink group, utilization, four-state reset check, scan shift, SLVT share |
 | `make bench` | `signoff run --only lock,design,bench` |
