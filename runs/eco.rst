@@ -97,3 +97,49 @@ No whole sign-off run was made on its result, since it closes neither open check
 net's slew need cells added, and adding cells here costs a whole detailed route (E2, E3); the next pass
 therefore fixes both before routing: one tie cell for each group of loads, and more hold margin on the paths
 from the scan ports.
+
+Fifth attempt (E5): the slew misses of R4
+-----------------------------------------
+
+W4 on R4 left 8 pins over the slew limit at SS on two nets (``runs/fourth_pass.rst``): the scan-enable branch
+driven by ``load_slew1442`` (BUFx24, RVT) and the QN net of ``u_covar.element[53]`` (SDFHx1, LVT). The stage's
+extraction of R4's filled database gave W4's setup and func hold to the tenth of a picosecond (+5.6 ps and
++2.8 ps); its shift hold read +3.7 ps where W4 read +2.8 ps.
+
+.. code-block:: text
+
+   try 1  flow/eco.tcl of 0fba6ed: 1 swap, the buffer RVT -> LVT. Each cell was swapped once, and the
+          flow's dont-use list (SDF*) barred the flop's own SLVT twin, so nothing more was found.
+   try 2  flow/eco.tcl of 772cf20: a driver may be sped again in a later round, and a cell already in the
+          netlist may take its own other flavour. 3 swaps in two rounds: the buffer to SLVT, the flop to
+          SLVT; setup +5.6 ps, hold +2.8 ps and shift hold +3.7 ps unchanged.
+
+A what-if in OpenSTA with the same two swaps on W4's parasitics found no pin over the limit at SS, and three at
+FF, on the clock gates' SE pins of the scan-enable branch:
+
+.. code-block:: text
+
+   pin                                  W4 at FF    with the swaps
+   u_hist.u_shadow_gate.u_icg_2/SE      333.8 ps    330.4 ps
+   u_hist.u_shadow_gate.u_icg_4/SE      331.0 ps    327.6 ps
+   u_hist.u_shadow_gate.u_icg_7/SE      325.7 ps    322.4 ps
+
+The SE pins take 0.55 fF at FF against 0.46 fF at SS, and the branch's wire sets the slew at its far end, so
+the driver's flavour moves it by only 3 ps. Try 2 is in the chain to the final database from 772cf20 on; its
+whole sign-off run is W5. The branch itself is split before routing in the next pass (R5: a slew margin of 20%
+on the global routes).
+
+W5, the whole sign-off run on E5 (R4 with try 2, flow of 6abae67), ended in SIGNOFF FAIL on LVS and DRC, with
+the slew check OPEN at FF on the three pins of the what-if (worst 330.4 ps) and none over at SS; setup, hold,
+IR drop and the other checks passed with W4's figures. LVS found 19 wire pieces of the GDS missing, and DRC
+found 26,368 ``V1.M2.EN.2`` markers, 2,103 ``M3.S.6`` and 281 ``M2.S.6`` among others, none of which W4 had on
+the same routes. The cause is the stage's own extraction: ``extract_parasitics`` rewrites the stored wire of
+every net it reads, and the stage then wrote that database. A compare of the NETS sections of the DEFs of R4's
+filled database and of E5's final database, made with a one-off script that is not in the repository, found
+129,413 of 129,557 nets changed, with the patches and end extensions of the router's wires lost, although only
+three cells had been swapped.
+
+From 040fcef on, ``flow/eco.tcl`` chooses the swaps and writes them to ``11_eco_swaps.txt`` without writing a
+database, and ``flow/eco_apply.tcl`` applies the list to the filled database in a session that extracts
+nothing, and writes ``11_eco.odb``. It stops on a missing list, an unparsed line, an instance or master the
+database lacks, and on a swap that changes more than the threshold flavour.

@@ -289,6 +289,26 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      - 115,748
      - 224.3 x 172.5 um, 54.0%
+   * - E5
+     - 0fba6ed (try 1) and 772cf20 (try 2), on R4
+     - ECO by threshold flavour, no routing
+     - +5.6 (own extraction)
+     - 0
+     - +2.8 (own extraction)
+     -
+     -
+     - 128,841
+     - 1 swap, then 3 swaps; what-if on W4's parasitics: slew 0 pins at SS, 3 at FF, worst 330.4 ps
+   * - W5
+     - R4 with E5 try 2, configuration of 6abae67
+     - whole sign-off
+     - +5.6
+     - 0
+     - +2.8 (FF)
+     -
+     - fail: 26,368 V1.M2.EN.2 and others
+     - 128,841
+     - SIGNOFF FAIL: LVS and DRC from the ECO session's rewritten wires; slew OPEN, 3 pins at FF, 330.4 ps
 
 Records:
 
@@ -303,7 +323,8 @@ Records:
 - ``first_full_pass.rst``: S4, P5, R1 and W1, the first routed layout and its whole sign-off run.
 - ``second_pass.rst``: P6, T11, R2 and W2, the routed H-tree with the buffered scan enable and its whole
   sign-off run.
-- ``eco.rst``: E1 to E4, the ECO stage: detailed routing of added cells, and the flavour-swap ECO.
+- ``eco.rst``: E1 to E5 and W5, the ECO stage: detailed routing of added cells, the flavour-swap ECO, and
+  its application in a session of its own.
 - ``ir_grid.rst``: I1, the supply grid over the queue macros.
 - ``third_pass.rst``: R3 and W3, the denser upper grid, and the whole sign-off run.
 - ``fourth_pass.rst``: R4 and W4, one tie cell for each load and margins on the global routes.
