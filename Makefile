@@ -49,8 +49,12 @@ endef
 $(BUILD_DIR)/1_synth.stamp: design.json $(RTL_FILES) flow/synth.tcl flow/link.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
+# Yosys keeps one ABC process and talks to it through pipes. With TERM unset
+# or dumb, ABC's prompt never reaches Yosys and synthesis waits for ever in
+# the ABC pass (three runs under env -i on this machine); with TERM=xterm it
+# ends as usual. TERM changes no netlist.
 $(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/1_synth.stamp
-	$(call run,1_synth_yosys,yosys -c flow/synth.tcl)
+	$(call run,1_synth_yosys,env TERM=xterm yosys -c flow/synth.tcl)
 	@cat $(BUILD_DIR)/1_synth_cells.txt
 	$(call run,1_synth,$(OPENROAD) flow/link.tcl)
 

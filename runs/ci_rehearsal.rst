@@ -59,3 +59,13 @@ sign-off and the floorplan check passed on the fixed outline, the four-state che
 gate shells, the scan shift flushed all 16 chains of 19,402 flops, and the function checks passed (mutants 29
 of 30 and 19 of 20, with the survivors of the design review's finding M1 and of the bin count's saturation).
 The run without the lock check is expected in a clone that has no locked files beside it.
+
+C4 repeated the whole CI on commit ad95ab6, from a clean clone with HOME empty, beside a global route at 8
+threads. It ended ``ci: 6 passed, 0 failed`` in 19 minutes, with the same two survivors of the mutant runs.
+A first try of C4 under ``env -i`` (no variable but PATH, HOME and the tool paths) never ended: Yosys waited
+in the ABC pass for 49 minutes with ABC idle, where the same synthesis takes about 3 minutes. Synthesis alone
+under ``env -i`` hung the same way with TERM unset and with ``TERM=dumb``, and ended in 4.5 minutes with
+``TERM=xterm``, with a netlist byte for byte equal to the one of a normal environment (SHA-1 of
+``1_synth.v``). Yosys keeps one ABC process and reads its prompt through a pipe, and the terminal type decides
+whether that prompt reaches it, so the Makefile now runs synthesis with ``TERM=xterm``. The test of that
+Makefile under ``env -i`` ended in 4.4 minutes with the same netlist.
