@@ -184,9 +184,11 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
 # Whole sign-off on the final layout, from a clean checkout, then the
-# project's own checks of what sign-off does not measure
+# project's own checks of what sign-off does not measure. A release passes
+# its flags here: make signoff SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/final.gds views
-	$(SIGNOFF) -j 8; status=$$?; $(MAKE) --no-print-directory final-checks && exit $$status
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS); status=$$?; $(MAKE) --no-print-directory final-checks && exit $$status
 
 final-checks: $(BUILD_DIR)/final.gds
 	CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF=build/signoff/fge/parasitics/SS.spef $(OPENROAD) scripts/clock_report.tcl

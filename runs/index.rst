@@ -320,6 +320,27 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 128,841
      - SIGNOFF FAIL: LVS and DRC from the ECO session's rewritten wires; slew OPEN, 3 pins at FF, 330.4 ps
 
+   * - R5
+     - 040fcef, clean clone, ``make signoff``
+     - final database and views
+     - +7.2 (ECO stage's extraction)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router)
+     - 128,924
+     - 57.8%, slew margin 20% on the global routes, no ECO swap
+   * - W6
+     - R5, configuration of a9b4a76
+     - whole sign-off
+     - +7.2
+     - 0
+     - +3.7 (FF)
+     -
+     - pass
+     - 128,924
+     - SIGNOFF PASS, 29 checks; worst slew 289.2 ps; IR drop 1.18% VDD, 1.51% VSS; 82.2 mW
+
 Records:
 
 - ``integration.rst``: first integrated bench runs (B0), four failures and their causes.
@@ -338,3 +359,4 @@ Records:
 - ``ir_grid.rst``: I1, the supply grid over the queue macros.
 - ``third_pass.rst``: R3 and W3, the denser upper grid, and the whole sign-off run.
 - ``fourth_pass.rst``: R4 and W4, one tie cell for each load and margins on the global routes.
+- ``fifth_pass.rst``: R5 and W6, the 20% slew margin and the whole sign-off run that passed.

@@ -9,44 +9,44 @@ with nine SRAM macros.
 
 ![Routed fge](doc/images/fge_routed.png)
 
-The picture is the routed and filled layout of run R4 (flow of 83463ee, runs/index.rst), drawn by
+The picture is the routed and filled layout of run R5 (flow of 040fcef, runs/index.rst), drawn by
 flow/layout_image.py: each unit in its colour, clock tree cells in black, and the nine macros named. The line
 buffers sit on the west edge, the frame totals (FT) on the east edge, the overlap-add macros in the south-east
 corner and the region queue in the north-east.
 
 ## Status
 
-The design is **not signed off**. The fourth pass (R4, flow of 83463ee) is routed to zero router violations,
-filled, streamed to GDS and judged by a whole `signoff run signoff/fge.toml` in both modes (W4), which ended
-in SIGNOFF FAIL with 28 checks passed and one failed: slew, on 8 pins at SS (worst 328.4 ps against 320 ps)
-on two nets, which stands in `signoff/pending`. Setup, hold, IR drop, DRC, LVS and every other check pass.
-The flavour-swap ECO stage (`make eco`, `flow/eco.tcl`) works on the routed database without routing again
-and is the next step for the slew misses (runs/eco.rst).
+The design is **signed off at its targets**. The fifth pass (R5, `make signoff` of 040fcef from a clean
+clone) is routed to zero router violations, filled and streamed to GDS, and its whole
+`signoff run signoff/fge.toml` in both modes (W6, at a9b4a76, with the views of R5) ended in
+**SIGNOFF PASS**: 29 checks passed; frozen, antenna, levels, faults and record had nothing to judge. Nothing
+stands in `signoff/pending`. Release 1.0 (a whole `make signoff` from a clean clone with the release bars) is
+still to be made; until then these figures come from W6.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup +5.6 ps at SS, hold +2.8 ps at FF, met in both modes at every corner | W4 on R4, 83463ee |
-| Scan shift at 200 MHz | setup met; hold +2.8 ps at FF | W4 on R4, 83463ee |
-| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W4 |
-| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 128,841 routed | S4, R4 |
+| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup +7.2 ps at SS, hold +3.7 ps at FF (+23.0 ps at SS), met in both modes at every corner | W6 on R5, a9b4a76 |
+| Scan shift at 200 MHz | setup +2,753 ps at SS; hold +3.7 ps at FF | W6 on R5, a9b4a76 |
+| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W6 |
+| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 128,924 routed | S4, R5 |
 | `LANES` within 4 to 8, nearest the planned size | 4 (122,189 cells at 6) | S2, S3 |
-| SLVT at most 32% of cells | 2.48% of 128,841 routed cells | R4 |
-| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 57.8% routed | P6, R4 |
+| SLVT at most 32% of cells | 2.48% of 128,924 routed cells | R5 (`make final-checks`) |
+| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 57.8% routed | P6, R5 |
 | Pins: samples west, denoised east, records north | held by the floorplan check | P6 |
-| Insertion delay at most 350 ps, skew at most 80 ps at every sink | 211.3 to 254.2 ps, skew 42.9 ps (own clock report on sign-off's SS parasitics) | R4, W4 |
-| Port registers near the mean clock arrival, clock slew | within 10.8 ps of the mean; clock pin slew at most 51.7 ps; sign-off's clocks check passes | R4, W4 |
-| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 1.18%, VSS 1.51% (met) | W4 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | W4 |
-| Routing, DRC, LVS | no router marker, open or short; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | W4 |
-| Slew, capacitance, fanout | 8 pins over the slew limit at SS, worst 328.4 ps against 320 ps, on a scan-enable branch and one flop's output net (not met); capacitance met | W4 |
-| Equivalence, RTL match, gate-level runs, structure | pass | W4 |
-| Power on the sustained workload | 82.1 mW at TT (the SRAM figures are estimates) | W4 |
-| Coverage 90% of lines and branches | pass | W4 |
-| Mutants 26 of 30 and 14 of 20 | pass, 2 survivors listed | W4 |
-| No control output unknown after reset | four-state check passes on the synthesized netlist | R4 (`make final-checks`) |
+| Insertion delay at most 350 ps, skew at most 80 ps at every sink | 208.6 to 254.6 ps, skew 46.0 ps (own clock report on W6's SS parasitics) | R5, W6 |
+| Port registers near the mean clock arrival, clock slew | within 11.2 ps of the mean (own report); clock pin slew at most 52.6 ps at SS; sign-off's clocks check passes | R5, W6 |
+| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 1.18%, VSS 1.51% (met) | W6 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | W6 |
+| Routing, DRC, LVS | no router marker, open or short; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | W6 |
+| Slew, capacitance, fanout | worst slew 289.2 ps at SS and 282.1 ps at FF against 320 ps; capacitance 20.5 fF against 23.04 fF (met) | W6 |
+| Equivalence, RTL match, gate-level runs, structure | pass | W6 |
+| Power on the sustained workload | 82.2 mW at TT (the SRAM figures are estimates) | W6 |
+| Coverage 90% of lines and branches | pass | W6 |
+| Mutants 26 of 30 and 14 of 20 | pass, 2 survivors listed | W6 |
+| No control output unknown after reset | four-state check passes on the synthesized netlist | R5 (`make final-checks`) |
 
 The runs are listed in [runs/index.rst](runs/index.rst), each with its commit, and `runs/signoff.csv` holds
-the figures of W4. Every miss stands in `signoff/pending` with its figure and cause.
+the figures of W6 (`--record`). runs/fifth_pass.rst holds the record of R5 and W6.
 
 ## Known limits
 
@@ -64,7 +64,7 @@ the figures of W4. Every miss stands in `signoff/pending` with its figure and ca
   in `tests/formal` covers it, and a bench run would take about 760 s), and the top bit of the fitter's update
   counter decrement, which no input sets at four lanes (design review, finding M1).
 - The detailed router of this OpenROAD routes every net again when cells are added after routing, so the
-  ECO stage only swaps threshold flavours (runs/eco.rst).
+  ECO stage only swaps threshold flavours (runs/eco.rst); in R5 it found nothing to swap.
 - The scan chains are stitched by location before the clock tree exists, so most links join flops on
   different leaves, and about 3,600 hold buffers sit on scan links (runs/clock_tree.rst).
 - Icarus cannot read the RTL, so the four-state check runs on the synthesized netlist only.
@@ -91,9 +91,10 @@ every generated file and is never committed.
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 The flow keeps a database after each stage in `build/fge` and reruns a stage only when the content of its
-inputs changes. On 8 threads (12 for detailed routing) the flow took 2.8 hours from the floorplan to GDS in
-R4, of which global routing with its repair took 77 minutes and detailed routing 55, and a whole sign-off
-run 49 minutes more (W4).
+inputs changes. On 8 threads (12 for detailed routing) the whole flow took 3.8 hours from synthesis to the
+views in R5, of which global routing with its repair took 101 minutes and detailed routing 54, and a whole
+sign-off run 56 minutes more (W6, on 12 cores). A release is
+`make signoff SIGNOFF_FLAGS="--release --record"` from a clean clone.
 
 ## Contents
 
