@@ -360,3 +360,4 @@ Records:
 - ``third_pass.rst``: R3 and W3, the denser upper grid, and the whole sign-off run.
 - ``fourth_pass.rst``: R4 and W4, one tie cell for each load and margins on the global routes.
 - ``fifth_pass.rst``: R5 and W6, the 20% slew margin and the whole sign-off run that passed.
+- ``closure.rst``: every class from W1 to W6, its cause and its fix.
