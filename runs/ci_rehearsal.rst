@@ -69,3 +69,7 @@ under ``env -i`` hung the same way with TERM unset and with ``TERM=dumb``, and e
 ``1_synth.v``). Yosys keeps one ABC process and reads its prompt through a pipe, and the terminal type decides
 whether that prompt reaches it, so the Makefile now runs synthesis with ``TERM=xterm``. The test of that
 Makefile under ``env -i`` ended in 4.4 minutes with the same netlist.
+
+C5 repeated the whole CI on commit 7bed814 from a clean clone under ``env -i``, with HOME empty, TERM unset
+and only PATH and the tool paths set, beside a whole sign-off run at 10 cores. Synthesis ended as usual, and
+the run ended ``ci: 6 passed, 0 failed`` in 20 minutes.
