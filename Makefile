@@ -185,7 +185,8 @@ bench:
 
 # Whole sign-off on the final layout, from a clean checkout, then the
 # project's own checks of what sign-off does not measure. A release passes
-# its flags here: make signoff SIGNOFF_FLAGS="--release --record"
+# its bars here: make signoff SIGNOFF_FLAGS=--release. signoff writes the
+# record (--record) only in a run without --release.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/final.gds views
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS); status=$$?; $(MAKE) --no-print-directory final-checks && exit $$status

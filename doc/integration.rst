@@ -178,7 +178,8 @@ of insertion delay and 60 ps of skew at SS, and both caps apply to every sink of
    * - Pre-route estimate at SS (run T10, placed database of commit 40b3210, clock wires estimated on M5 and
        M6)
      - Insertion 230.8 to 276.4 ps, mean 258.6 ps, skew 45.5 ps
-   * - Insertion delay at SS, routed (run R5, flow of 040fcef, sign-off's SS parasitics of run W6)
+   * - Insertion delay at SS, routed (release run REL1, flow of 96391b6, sign-off's SS parasitics of run W7;
+       equal to run R5's)
      - 208.6 to 254.6 ps, mean 235.9 ps, skew 46.0 ps
 
 Run T10 is described in the run record First clock trees, section Own tree.
@@ -342,8 +343,9 @@ with ideal supplies there, which is 21 mV on VDD and 21 mV on VSS.
 
 The 3% covers the block's own grid alone. In the SoC the drop of the SoC grid down to the block's M9 straps
 adds to it, so the SoC's supply budget must leave room for both. The SoC's share is the SoC's to set, and it
-is not part of this block's sign-off. On the routed block (run W6 on R5) the workload takes 82.2 mW at TT, and
-the drop is 1.18% on VDD and 1.51% on VSS, the latter worst at the supply terminals of the queue macro Q2.
+is not part of this block's sign-off. On the routed block (release sign-off W7 on REL1) the workload takes
+82.2 mW at TT, and the drop is 1.18% on VDD and 1.51% on VSS, the latter worst at the supply terminals of the
+queue macro Q2.
 
 Macros
 ======
@@ -555,8 +557,9 @@ records carry no instance identifier, so the bridge must keep the two records st
 Known limits
 ============
 
-* The block is signed off on run R5 (whole sign-off run W6, SIGNOFF PASS), and the committed views come from
-  that layout. Release 1.0, a whole rebuild from a clean clone with the release bars, is not yet made.
+* Release 1.0 (tag ``v1.0``) is run REL1, a whole rebuild of the flow from a clean clone, with its release
+  sign-off W7 (SIGNOFF PASS). REL1 reproduced the layout of run R5, from which the committed views were
+  taken, and W7's check of rebuilt views found them equal to REL1's.
 * The macro places in section Macros come from the placed database; they are fixed from the floorplan on.
 * The FF model's output tables are lowered to the early clock-to-output, so setup through the outputs at FF
   is optimistic (section Hand-off views). Use the SS model for setup.

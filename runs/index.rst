@@ -350,6 +350,26 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - pass
      - 128,924
      - SIGNOFF PASS, 29 checks; worst slew 289.2 ps; IR drop 1.18% VDD, 1.51% VSS; 82.2 mW
+   * - REL1
+     - 96391b6, clean clone, ``make final`` and the views (release 1.0, tag ``v1.0``)
+     - final database and views
+     - +7.2 (ECO stage's extraction)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router)
+     - 128,924
+     - 57.8%; final DEF, picture and views equal R5's
+   * - W7
+     - REL1, 96391b6
+     - release sign-off (``--release``)
+     - +7.2
+     - 0
+     - +3.7 (FF)
+     -
+     - pass
+     - 128,924
+     - SIGNOFF PASS, 30 checks with the record; figures equal W6's
 
 Records:
 
@@ -371,3 +391,4 @@ Records:
 - ``fourth_pass.rst``: R4 and W4, one tie cell for each load and margins on the global routes.
 - ``fifth_pass.rst``: R5 and W6, the 20% slew margin and the whole sign-off run that passed.
 - ``closure.rst``: every class from W1 to W6, its cause and its fix.
+- ``release.rst``: REL1 and W7, release 1.0 from a clean clone and its release sign-off.
