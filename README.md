@@ -11,8 +11,8 @@ with nine SRAM macros.
 
 The picture is the routed and filled layout of run REL1 (release 1.0, flow of 96391b6, runs/index.rst; the
 same picture as R5's), drawn by flow/layout_image.py: each unit in its colour, clock tree cells in black,
-and the nine macros named. The line buffers sit on the west edge, the frame totals (FT) on the east edge, the overlap-add macros in the south-east
-corner and the region queue in the north-east.
+and the nine macros named. The line buffers sit on the west edge, the frame totals (FT) on the east edge, the
+overlap-add macros in the south-east corner and the region queue in the north-east.
 
 ## Status
 
