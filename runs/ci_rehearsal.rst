@@ -73,3 +73,7 @@ Makefile under ``env -i`` ended in 4.4 minutes with the same netlist.
 C5 repeated the whole CI on commit 7bed814 from a clean clone under ``env -i``, with HOME empty, TERM unset
 and only PATH and the tool paths set, beside a whole sign-off run at 10 cores. Synthesis ended as usual, and
 the run ended ``ci: 6 passed, 0 failed`` in 20 minutes.
+
+C6 repeated the whole CI on commit 12d51d8, the first with the records of release 1.0, from a clean clone
+under ``env -i`` with HOME empty and TERM unset, with no other run beside it. It ended
+``ci: 6 passed, 0 failed`` in 14 minutes; the mutant runs took 680 s of it, with the same two survivors.
