@@ -71,7 +71,7 @@ $(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/2_floorplan.odb flow/scan.tcl $(FLOW_COM
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.stamp
 	$(call run,3_scan,$(OPENROAD) flow/scan.tcl)
 
-$(BUILD_DIR)/4_global.stamp: $(BUILD_DIR)/3_scan.odb flow/global.tcl $(FLOW_COMMON) FORCE
+$(BUILD_DIR)/4_global.stamp: $(BUILD_DIR)/3_scan.odb flow/global.tcl flow/tree_plan.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/4_global.odb: $(BUILD_DIR)/4_global.stamp
@@ -85,7 +85,7 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.stamp
 	@cat $(BUILD_DIR)/5_place_report.txt
 	$(call run,5_place_image,klayout -zz -r flow/image.py -rd def_file=$(BUILD_DIR)/5_place.def -rd png_file=$(BUILD_DIR)/5_place.png)
 
-$(BUILD_DIR)/6_cts.stamp: $(BUILD_DIR)/5_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+$(BUILD_DIR)/6_cts.stamp: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/4_global_tree.txt flow/cts.tcl flow/tree_plan.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.stamp

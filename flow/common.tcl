@@ -163,3 +163,96 @@ proc report_units {handle side corner} {
     puts $handle [format "%-12s %10.1f %8d" $unit {*}$figures]
   }
 }
+
+# Count hold misses by the kind of pin they end at
+proc hold_misses {} {
+  set counts [dict create scan 0 data 0 other 0]
+  foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_full_name [$path_end pin]]
+    switch -glob -- $pin {
+      */SI    { dict incr counts scan }
+      */SE    { dict incr counts other }
+      */D     { dict incr counts data }
+      default { dict incr counts other }
+    }
+  }
+  return $counts
+}
+
+# Class each hold buffer by the pins its chain ends at
+proc buffer_class {inst} {
+  set kinds {}
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|HB)} [[$sink getMaster] getName]]} {
+      lappend kinds [buffer_class $sink]
+    } else {
+      lappend kinds [expr {$pin eq "SI" ? "scan" : ($pin eq "D" ? "data" : "other")}]
+    }
+  }
+  set kinds [lsort -unique $kinds]
+  return [expr {[llength $kinds] == 1 ? [lindex $kinds 0] : "mixed"}]
+}
+
+# Count the cells that are not in a set of names, by the class of their sinks
+proc new_buffer_classes {before} {
+  set classes [dict create scan 0 data 0 other 0 mixed 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    dict incr classes [buffer_class $inst]
+  }
+  return $classes
+}
+
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Move every port buffer to its pin, and for the record outputs also the
+# register and the cells between it and the buffer. The records budget counts
+# from the clock pin, which leaves only about 60 ps of wire once the tree
+# takes its 350 ps. The other port buffers are moved so that the wire to the
+# pin is driven by the buffer and the block's timing model stays true.
+proc move_port_cells {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] eq "clk"} continue
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$pin yMin] + [$pin yMax]) / 2))}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          [$iterm getInst] setLocation $x $y
+          incr moved
+        }
+      }
+      continue
+    }
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      $driver setLocation $x $y
+      incr moved
+      set master [[$driver getMaster] getName]
+      if {![string match rec_* [$bterm getName]] || ![regexp {^(BUF|INV)} $master]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $moved
+}

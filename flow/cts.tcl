@@ -10,17 +10,11 @@ set_parasitics
 set_wire_rc -clock -layers {M5 M6}
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Tree shape. Spans are half perimeters of a cluster's box in um.
-set leaf_size 20
-set leaf_span 24.0
-set group_size 8
-set group_span 50.0
+# Tree shape: the leaf, group, tap and tile sizes are in flow/settings.tcl,
+# and the global placement stage planned the tree with them
 set strong_load 5
-set tap_size 8
-set tile_taps 4
 
 # Tree cells, all SLVT
 set port_master BUFx16f_ASAP7_75t_SL
@@ -41,32 +35,10 @@ $port_buffer swapMaster [[ord::get_db] findMaster $port_master]
 set root_net [[$port_buffer findITerm Y] getNet]
 puts "Clock port buffer [$port_buffer getName] is now $port_master"
 
-# Split points {x y item} into clusters of at most size points and span um.
-# Each cut halves the longer side of the box in proportion to the clusters
-# on either side, so that the clusters come out nearly equal.
-proc split_points {points size span} {
-  global dbu
-  set count [llength $points]
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count == 1 || ($count <= $size && ($width + $height) <= $span * $dbu)} {
-    return [list $points]
-  }
-  set clusters [expr {max(2, ($count + $size - 1) / $size)}]
-  set cut [expr {int(round(double($count) * ($clusters / 2) / $clusters))}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-  return [concat [split_points [lrange $sorted 0 $cut-1] $size $span] \
-    [split_points [lrange $sorted $cut end] $size $span]]
-}
-
-proc centre {points} {
-  set count [llength $points]
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
-  return [list $x $y]
-}
+# Read the plan that the scan chains follow
+source flow/tree_plan.tcl
+set plan [read_plan [file join $build_dir 4_global_tree.txt]]
+puts "Read the tree plan of [llength $plan] tiles"
 
 # Place a cell centred on a point inside the core, to be legalized later
 proc place_at {inst x y} {
@@ -96,114 +68,75 @@ proc move_pins {iterms net} {
   }
 }
 
-# Points of clock pins: a flop's origin, or the middle of a macro's pin
-proc pin_points {iterms} {
-  lmap iterm $iterms {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set box [$iterm getBBox]
-      list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
-    } else {
-      lassign [[$iterm getInst] getLocation] x y
-      list $x $y $iterm
-    }
-  }
-}
-
-# Sort the loads of the port buffer into sink groups: the flops of each clock
-# gate, the clock pins of each macro, and the free flops
-set gate_groups {}
-set macro_groups [dict create]
-set free_flops {}
-foreach iterm [$root_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    dict lappend macro_groups $inst $iterm
-  } elseif {[string match ICG* [$master getName]]} {
-    set sinks {}
-    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$sink isInputSignal]} {
-        lappend sinks $sink
-      }
-    }
-    lappend gate_groups [list $inst $sinks]
-  } else {
-    lappend free_flops $iterm
-  }
-}
-puts "Sinks: [llength $gate_groups] clock gates, [llength $free_flops] free flops, [dict size $macro_groups] macros"
-
-# Build one sink group: leaf buffers over clusters of its sinks (one for a
-# macro's pins), and drivers over clusters of its leaf buffers. A clock gate
-# drives its first cluster and copies of it the others; the free flops and
-# the macros get group buffers. A driver of strong_load leaves or more is the
-# larger size. Return the drivers' clock pins.
+# Build one gate-level driver of the plan over its leaves, each leaf buffer
+# at the centre of its sinks as they now stand. A clock gate drives its
+# first cluster and copies of it the others; the free flops and the macros
+# get group buffers. A driver of strong_load leaves or more is the larger
+# size. Return the driver's clock pin and place.
 set leaf_count 0
 set group_count 0
 set gate_copies 0
-proc build_group {kind driver sinks} {
-  global leaf_size leaf_span group_size group_span strong_load leaf_master macro_leaf_master
+proc build_driver {kind gate copy leaves} {
+  global strong_load leaf_master macro_leaf_master
   global gate_master strong_gate_master group_master strong_group_master
   global leaf_count group_count gate_copies block
-  if {$kind eq "macro"} {
-    set leaves [list [pin_points $sinks]]
-  } else {
-    set leaves [split_points [pin_points $sinks] $leaf_size $leaf_span]
-  }
   set leaf_points {}
   foreach leaf $leaves {
-    lassign [centre $leaf] x y
+    set sinks [lmap name $leaf {plan_pin $name}]
+    lassign [centre [pin_points $sinks]] x y
     set master [expr {$kind eq "macro" ? $macro_leaf_master : $leaf_master}]
     set buffer [add_buffer $master clkleaf_[incr leaf_count] $x $y]
-    move_pins [lmap point $leaf {lindex $point 2}] [[$buffer findITerm Y] getNet]
+    move_pins $sinks [[$buffer findITerm Y] getNet]
     lappend leaf_points [list $x $y [$buffer findITerm A]]
   }
 
-  set inputs {}
-  set copy 0
-  foreach group [split_points $leaf_points $group_size $group_span] {
-    lassign [centre $group] x y
-    set strong [expr {[llength $group] >= $strong_load}]
-    if {$kind eq "gate"} {
-      set master [[ord::get_db] findMaster [expr {$strong ? $strong_gate_master : $gate_master}]]
-      if {$copy == 0} {
-        set gate $driver
-        $gate swapMaster $master
-        set net [[$gate findITerm GCLK] getNet]
-      } else {
-        set gate [odb::dbInst_create $block $master "[$driver getName]_$copy"]
-        foreach pin {ENA SE} {
-          [$gate findITerm $pin] connect [[$driver findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block "[[[$driver findITerm GCLK] getNet] getName]_$copy"]
-        $net setSigType CLOCK
-        [$gate findITerm GCLK] connect $net
-        incr gate_copies
-      }
-      place_at $gate $x $y
-      set input [$gate findITerm CLK]
+  lassign [centre $leaf_points] x y
+  set strong [expr {[llength $leaf_points] >= $strong_load}]
+  if {$kind eq "gate"} {
+    set original [$block findInst $gate]
+    set master [[ord::get_db] findMaster [expr {$strong ? $strong_gate_master : $gate_master}]]
+    if {$copy == 0} {
+      set driver $original
+      $driver swapMaster $master
+      set net [[$driver findITerm GCLK] getNet]
     } else {
-      set gate [add_buffer [expr {$strong ? $strong_group_master : $group_master}] clkgroup_[incr group_count] $x $y]
-      set net [[$gate findITerm Y] getNet]
-      set input [$gate findITerm A]
+      set driver [odb::dbInst_create $block $master "${gate}_$copy"]
+      foreach pin {ENA SE} {
+        [$driver findITerm $pin] connect [[$original findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[[[$original findITerm GCLK] getNet] getName]_$copy"]
+      $net setSigType CLOCK
+      [$driver findITerm GCLK] connect $net
+      incr gate_copies
     }
-    move_pins [lmap point $group {lindex $point 2}] $net
-    lappend inputs [list $x $y $input]
-    incr copy
+    place_at $driver $x $y
+    set input [$driver findITerm CLK]
+  } else {
+    set driver [add_buffer [expr {$strong ? $strong_group_master : $group_master}] clkgroup_[incr group_count] $x $y]
+    set net [[$driver findITerm Y] getNet]
+    set input [$driver findITerm A]
   }
-  return $inputs
+  move_pins [lmap point $leaf_points {lindex $point 2}] $net
+  return [list $x $y $input]
 }
 
 # Build the gate level, so that every flop and macro clock pin sits two cells
-# below it
+# below it, keeping the plan's tiles, tile buffers and taps
+set built {}
 set group_inputs {}
-foreach item $gate_groups {
-  lappend group_inputs {*}[build_group gate {*}$item]
-}
-lappend group_inputs {*}[build_group free {} $free_flops]
-dict for {macro pins} $macro_groups {
-  lappend group_inputs {*}[build_group macro {} $pins]
+foreach tile $plan {
+  lassign $tile column row tile_buffers
+  set tile_built {}
+  foreach tile_buffer $tile_buffers {
+    set taps_built {}
+    foreach tap $tile_buffer {
+      set drivers_built [lmap driver $tap {build_driver {*}$driver}]
+      lappend taps_built $drivers_built
+      lappend group_inputs {*}$drivers_built
+    }
+    lappend tile_built $taps_built
+  }
+  dict set built [list $column $row] $tile_built
 }
 puts "Gate level: [llength $group_inputs] drivers ($gate_copies gate copies, $group_count group buffers) over $leaf_count leaf buffers"
 
@@ -212,19 +145,9 @@ puts "Gate level: [llength $group_inputs] drivers ($gate_copies gate copies, $gr
 # of a quadrant or from there to the centre of one of its four tiles, so
 # that every path from the root to a tile has the same wires. One net over
 # the same points estimated the quadrants 20 ps apart. At each tile centre,
-# tile buffers of at most tile_taps taps drive the taps, and each tap drives
-# at most tap_size gate-level drivers.
-set xs [lmap point $group_inputs {lindex $point 0}]
-set ys [lmap point $group_inputs {lindex $point 1}]
-set x_low [tcl::mathfunc::min {*}$xs]
-set y_low [tcl::mathfunc::min {*}$ys]
-set width [expr {[tcl::mathfunc::max {*}$xs] - $x_low + 1}]
-set height [expr {[tcl::mathfunc::max {*}$ys] - $y_low + 1}]
-set tiles [dict create]
-foreach point $group_inputs {
-  lassign $point x y
-  dict lappend tiles [list [expr {4 * ($x - $x_low) / $width}] [expr {4 * ($y - $y_low) / $height}]] $point
-}
+# the plan's tile buffers drive its taps, and each tap drives its
+# gate-level drivers.
+lassign [point_box $group_inputs] x_low y_low width height
 
 proc tile_centre {column row} {
   global x_low y_low width height
@@ -239,7 +162,7 @@ foreach quadrant {{0 0} {1 0} {0 1} {1 1}} {
   foreach tile {{0 0} {1 0} {0 1} {1 1}} {
     set column [expr {2 * $quadrant_column + [lindex $tile 0]}]
     set row [expr {2 * $quadrant_row + [lindex $tile 1]}]
-    if {[dict exists $tiles [list $column $row]]} {
+    if {[dict exists $built [list $column $row]]} {
       lappend quadrant_tiles [list $column $row]
     }
   }
@@ -257,19 +180,17 @@ foreach quadrant {{0 0} {1 0} {0 1} {1 1}} {
     move_pins [list [$quadrant_branch findITerm A]] [[$root_branch findITerm Y] getNet]
     incr branch_count
 
-    set taps {}
-    foreach cluster [split_points [dict get $tiles $tile] $tap_size 1e9] {
-      lassign [centre $cluster] x y
-      set tap [add_buffer $branch_master clktap_[incr tap_count] $x $y]
-      move_pins [lmap point $cluster {lindex $point 2}] [[$tap findITerm Y] getNet]
-      lappend taps [list $x $y [$tap findITerm A]]
-    }
     set index 0
-    foreach cluster [split_points $taps $tile_taps 1e9] {
+    foreach tile_buffer [dict get $built $tile] {
       set tile_branch [add_buffer $branch_master clktile_${column}_${row}_[incr index] {*}[tile_centre $column $row]]
       move_pins [list [$tile_branch findITerm A]] [[$quadrant_branch findITerm Y] getNet]
-      move_pins [lmap point $cluster {lindex $point 2}] [[$tile_branch findITerm Y] getNet]
       incr branch_count
+      foreach drivers $tile_buffer {
+        lassign [centre $drivers] x y
+        set tap [add_buffer $branch_master clktap_[incr tap_count] $x $y]
+        move_pins [lmap point $drivers {lindex $point 2}] [[$tap findITerm Y] getNet]
+        move_pins [list [$tap findITerm A]] [[$tile_branch findITerm Y] getNet]
+      }
     }
   }
 }
@@ -423,6 +344,104 @@ proc clock_figures {} {
 set figures [clock_figures]
 puts [format "Tree at SS: %d sinks, insertion %.1f / %.1f / %.1f ps, skew %.1f ps, %d macro pins %.1f to %.1f ps" {*}$figures]
 
+# Trace each scan link's two flops up the tree to the cell where their clock
+# paths part. A link that parts high has more unshared clock path, whose 5%
+# derates cost hold slack at FF.
+set clock_paths [dict create]
+proc clock_path {iterm} {
+  global clock_paths
+  set cells {}
+  while {1} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set name [$driver getName]
+    if {[dict exists $clock_paths $name]} {
+      return [concat $cells [dict get $clock_paths $name]]
+    }
+    lappend cells $name
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  return $cells
+}
+proc parting_cell {first second} {
+  set common ""
+  foreach a [lreverse $first] b [lreverse $second] {
+    if {$a ne $b} break
+    set common $a
+  }
+  return $common
+}
+proc cell_level {name} {
+  global port_buffer
+  switch -glob -- $name {
+    clkleaf_*     { return leaf_buffer }
+    clkgroup_*    { return gate_level }
+    clktap_*      { return tap }
+    clktile_*     { return tile_buffer }
+    clkquadrant_* { return quadrant_buffer }
+    clkroot_*     { return root_buffer }
+  }
+  if {$name eq [$port_buffer getName]} {
+    return port_buffer
+  }
+  return gate_level
+}
+# The flop that drives a scan input, through any buffers that placement
+# put on the link, or none for a chain's first flop
+proc scan_source {inst} {
+  global scan_flop
+  set net [[$inst findITerm SI] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq $scan_flop} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set link_levels {leaf_buffer gate_level tap tile_buffer quadrant_buffer root_buffer port_buffer}
+set link_counts [dict create]
+set link_slack [dict create]
+set link_short [dict create]
+foreach level $link_levels {
+  dict set link_counts $level 0
+  dict set link_slack $level 0.0
+  dict set link_short $level 0
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_flop} continue
+  set source [scan_source $inst]
+  if {$source eq ""} continue
+  set first [clock_path [$source findITerm CLK]]
+  set second [clock_path [$inst findITerm CLK]]
+  dict set clock_paths [lindex $first 0] $first
+  dict set clock_paths [lindex $second 0] $second
+  set level [cell_level [parting_cell $first $second]]
+  set slack [get_property [sta::find_pin "[$inst getName]/SI"] slack_min]
+  dict incr link_counts $level
+  dict set link_slack $level [expr {[dict get $link_slack $level] + $slack}]
+  if {$slack < $hold_margin} {
+    dict incr link_short $level
+  }
+}
+
 # Write the report. Setup and hold are as the tree leaves them, before the
 # repair stage.
 set report [open [file join $build_dir 6_cts_report.txt] w]
@@ -441,6 +460,13 @@ puts $report "\nSetup at SS by unit, endpoints within 50 ps"
 report_units $report max ss
 puts $report "\nHold at FF by unit, endpoints within 50 ps"
 report_units $report min ff
+puts $report "\nScan links by the cell where the clock paths of their flops part, hold at FF before repair"
+puts $report [format "%-16s %7s %14s %10s" "paths part at" links "under $hold_margin ps" "mean ps"]
+foreach level $link_levels {
+  set links [dict get $link_counts $level]
+  set mean [expr {$links ? [dict get $link_slack $level] / $links : 0.0}]
+  puts $report [format "%-16s %7d %14d %10.1f" $level $links [dict get $link_short $level] $mean]
+}
 close $report
 
 report_design_area

@@ -45,16 +45,20 @@ repair_timing -setup -setup_margin 5 -max_buffer_percent $max_buffer_percent
 # routed layout found 4 endpoints short by up to 1.6 ps at FF (W3), the
 # worst from scan_in[7]
 set route_hold_margin 10
+set before [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $max_buffer_percent
 
 # Hold in scan shift again on the global routes. Its repair before routing
 # left the scan_in ports 5.8 ps short at FF in sign-off's shift mode (W2), the
 # only hold misses of that run, since routing changed the port nets after it.
+set hold_buffers [new_buffer_classes $before]
 read_strict flow/fge_shift.sdc
 estimate_parasitics -global_routing
 set shift_slack [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
 puts [format "Scan shift on global routes: hold at FF %.1f ps" $shift_slack]
+set before [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $max_buffer_percent
+set shift_buffers [new_buffer_classes $before]
 read_constraints
 global_route -start_incremental
 detailed_placement
@@ -70,6 +74,8 @@ global_connect
 set report [open [file join $build_dir 8_groute_report.txt] w]
 puts $report [format "global routes before repair  setup at SS %.1f ps  hold at FF %.1f ps" {*}$route_slack]
 puts $report "cells added by repair $repair_cells"
+puts $report "hold buffers by sink  [dict get $hold_buffers scan] scan links  [dict get $hold_buffers data] data pins  [dict get $hold_buffers mixed] mixed  [dict get $hold_buffers other] other"
+puts $report "scan shift hold buffers by sink  [dict get $shift_buffers scan] scan links  [dict get $shift_buffers data] data pins  [dict get $shift_buffers mixed] mixed  [dict get $shift_buffers other] other"
 puts $report [format "scan shift on global routes before its repair  hold at FF %.1f ps" $shift_slack]
 foreach {label side corner} {"setup at SS" max ss "hold at FF " min ff} {
   set scene [sta::find_scene $corner]

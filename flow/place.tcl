@@ -5,44 +5,7 @@ load_stage 4_global
 read_constraints
 set_parasitics
 
-# Move every port buffer to its pin, and for the record outputs also the
-# register and the cells between it and the buffer. The records budget counts
-# from the clock pin, which leaves only about 60 ps of wire once the tree
-# takes its 350 ps. The other port buffers are moved so that the wire to the
-# pin is driven by the buffer and the block's timing model stays true.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set moved 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] eq "clk"} continue
-  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$pin xMin] + [$pin xMax]) / 2))}]
-  set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$pin yMin] + [$pin yMax]) / 2))}]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        [$iterm getInst] setLocation $x $y
-        incr moved
-      }
-    }
-    continue
-  }
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} break
-    $driver setLocation $x $y
-    incr moved
-    set master [[$driver getMaster] getName]
-    if {![string match rec_* [$bterm getName]] || ![regexp {^(BUF|INV)} $master]} break
-    set net [[$driver findITerm A] getNet]
-  }
-}
+set moved [move_port_cells]
 puts "Moved $moved port buffers and record output registers to their pins"
 detailed_placement
 estimate_parasitics -placement

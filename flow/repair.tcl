@@ -10,21 +10,6 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
-# Count hold misses by the kind of pin they end at
-proc hold_misses {} {
-  set counts [dict create scan 0 data 0 other 0]
-  foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_full_name [$path_end pin]]
-    switch -glob -- $pin {
-      */SI    { dict incr counts scan }
-      */SE    { dict incr counts other }
-      */D     { dict incr counts data }
-      default { dict incr counts other }
-    }
-  }
-  return $counts
-}
-
 # Record slack as the tree left it
 set tree_slack {}
 foreach {side corner} {max ss min ff} {
@@ -52,36 +37,12 @@ estimate_parasitics -placement
 set setup_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # Repair hold at FF and note each new buffer's sinks
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement
 estimate_parasitics -placement
 
-# Class each hold buffer by the pins its chain ends at
-proc buffer_class {inst} {
-  set kinds {}
-  set net [[$inst findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set sink [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {[regexp {^(BUF|HB)} [[$sink getMaster] getName]]} {
-      lappend kinds [buffer_class $sink]
-    } else {
-      lappend kinds [expr {$pin eq "SI" ? "scan" : ($pin eq "D" ? "data" : "other")}]
-    }
-  }
-  set kinds [lsort -unique $kinds]
-  return [expr {[llength $kinds] == 1 ? [lindex $kinds 0] : "mixed"}]
-}
-set hold_buffers [dict create scan 0 data 0 other 0 mixed 0]
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  dict incr hold_buffers [buffer_class $inst]
-}
+set hold_buffers [new_buffer_classes $before]
 set hold_cells [tcl::mathop::+ {*}[dict values $hold_buffers]]
 
 # Repair hold in scan shift too. The shift constraints replace every value

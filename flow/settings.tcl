@@ -128,6 +128,15 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 
+# Clock tree shape, planned at global placement so that the scan chains can
+# follow it. Spans are half perimeters of a cluster's box in um.
+set leaf_size 20
+set leaf_span 24.0
+set group_size 8
+set group_span 50.0
+set tap_size 8
+set tile_taps 4
+
 # Placement. Timing-driven placement takes ten times as long here and gains
 # only a few picoseconds once the placement is repaired, so it is off.
 set place_timing_driven 0
