@@ -40,11 +40,12 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 5 -max_buffer_percent $max_buffer_percent
-# Hold is repaired here, the last time before routing, with 10 ps of margin
-# in place of the 5 ps of the earlier stages: with 5 ps, sign-off on the
-# routed layout found 4 endpoints short by up to 1.6 ps at FF (W3), the
-# worst from scan_in[7]
-set route_hold_margin 10
+# Hold is repaired here, the last time before routing, to a margin that
+# covers the fall of hold slack from these routes to sign-off's extraction.
+# Sign-off found 4 endpoints short by up to 1.6 ps at FF with a 5 ps margin
+# (W3), and the worst at +3.7 ps with 10 ps (W7), so the worst endpoint
+# fell by about 6.5 ps.
+set route_hold_margin 8
 set before [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $max_buffer_percent
 

@@ -38,7 +38,12 @@ set setup_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # Repair hold at FF and note each new buffer's sinks
 set before [instance_names]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+# Repair to a margin that covers the fall of hold slack from this estimate
+# to the global routes. On the 1.0 layout (run BL1) the largest fall of an
+# endpoint within 10 ps of a miss was 7.9 ps on a scan link, 6.0 ps on a
+# data pin and 2.4 ps at other endpoints.
+set tree_hold_margin 8
+repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement
 estimate_parasitics -placement
 
@@ -53,7 +58,7 @@ set shift_slack [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}
 set shift_misses [hold_misses]
 puts [format "Scan shift: hold at FF %.1f ps, misses %s" $shift_slack $shift_misses]
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement
 set shift_cells [expr {[llength [$block getInsts]] - $cells_before}]
 read_constraints
