@@ -10,7 +10,7 @@ export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(op
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/fge_func.sdc flow/fge_shift.sdc
 
-.PHONY: all synth floorplan scan global place cts repair groute droute fill eco final signoff \
+.PHONY: tools all synth floorplan scan global place cts repair groute droute fill eco final signoff \
         check-floorplan clock-report utilization views update-views check-views final-checks clean-flow FORCE \
         bench function cases early checks xcheck scan-shift vt-share ci
 
@@ -46,7 +46,16 @@ define run
 	@cat $(BUILD_DIR)/$(1).time
 endef
 
-$(BUILD_DIR)/1_synth.stamp: design.json $(RTL_FILES) flow/synth.tcl flow/link.tcl $(FLOW_COMMON) FORCE
+# Stop at once, naming what is missing, where a tool or variable that a later
+# stage needs is absent, before hours of the flow are spent. The targets that
+# reach the GDS or sign-off add what those steps need.
+tools:
+	@flow/check_tools.sh
+
+final check-views: export FLOW_NEEDS = gds
+signoff: export FLOW_NEEDS = gds signoff
+
+$(BUILD_DIR)/1_synth.stamp: design.json $(RTL_FILES) flow/synth.tcl flow/link.tcl $(FLOW_COMMON) FORCE | tools
 	$(stamp)
 
 # Yosys keeps one ABC process and talks to it through pipes. With TERM unset
@@ -150,7 +159,7 @@ update-views:
 	$(OPENROAD) scripts/pin_table.tcl
 
 # Read the views back: the abstract against the GDS, the models against flat timing
-check-views:
+check-views: tools
 	$(PYTHON_EXE) scripts/views/check_lef_gds.py --lef views/fge.lef --gds $(BUILD_DIR)/final.gds
 	python3 scripts/views/check_liberty.py --corner ss --liberty views/fge_ss.lib --netlist $(VIEWS_DIR)/fge.v \
 	  --spef $(VIEWS_DIR)/fge_ss.spef --work build/views-check/ss
@@ -188,7 +197,7 @@ bench:
 # its bars here: make signoff SIGNOFF_FLAGS=--release. signoff writes the
 # record (--record) only in a run without --release.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD_DIR)/final.gds views
+signoff: tools $(BUILD_DIR)/final.gds views
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS); status=$$?; $(MAKE) --no-print-directory final-checks && exit $$status
 
 final-checks: $(BUILD_DIR)/final.gds
