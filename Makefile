@@ -152,19 +152,31 @@ views: $(BUILD_DIR)/final.gds flow/views.tcl
 	$(call run,views_ss,env VIEWS_CORNER=ss VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
 	$(call run,views_ff,env VIEWS_CORNER=ff VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
 
-# Take the built abstract and models into the committed views, which
-# sign-off then holds equal to every later build
+# Take the built abstract, models and hand-off constraints into the
+# committed views, which sign-off then holds equal to every later build
 update-views:
 	cp $(VIEWS_DIR)/fge.lef $(VIEWS_DIR)/fge_ss.lib $(VIEWS_DIR)/fge_ff.lib views/
+	cp $(VIEWS_DIR)/fge_func_ss.sdc $(VIEWS_DIR)/fge_func_ff.sdc $(VIEWS_DIR)/fge_shift_ss.sdc $(VIEWS_DIR)/fge_shift_ff.sdc views/
 	$(OPENROAD) scripts/pin_table.tcl
 
-# Read the views back: the abstract against the GDS, the models against flat timing
+# Read the views back: the abstract against the GDS, the models and the
+# hand-off constraints against flat timing. CHECKED_VIEWS=build/views reads
+# back a build before update-views copies it.
+check-views: CHECKED_VIEWS ?= views
 check-views: tools
-	$(PYTHON_EXE) scripts/views/check_lef_gds.py --lef views/fge.lef --gds $(BUILD_DIR)/final.gds
-	python3 scripts/views/check_liberty.py --corner ss --liberty views/fge_ss.lib --netlist $(VIEWS_DIR)/fge.v \
-	  --spef $(VIEWS_DIR)/fge_ss.spef --work build/views-check/ss
-	python3 scripts/views/check_liberty.py --corner ff --liberty views/fge_ff.lib --netlist $(VIEWS_DIR)/fge.v \
-	  --spef $(VIEWS_DIR)/fge_ff.spef --work build/views-check/ff
+	$(PYTHON_EXE) scripts/views/check_lef_gds.py --lef $(CHECKED_VIEWS)/fge.lef --gds $(BUILD_DIR)/final.gds
+	python3 scripts/views/check_liberty.py --corner ss --liberty $(CHECKED_VIEWS)/fge_ss.lib --netlist $(VIEWS_DIR)/fge.v \
+	  --spef $(VIEWS_DIR)/fge_ss.spef --work $(VIEWS_DIR)-check/ss
+	python3 scripts/views/check_liberty.py --corner ff --liberty $(CHECKED_VIEWS)/fge_ff.lib --netlist $(VIEWS_DIR)/fge.v \
+	  --spef $(VIEWS_DIR)/fge_ff.spef --work $(VIEWS_DIR)-check/ff
+	python3 scripts/views/check_sdc.py --corner ss --sdc $(CHECKED_VIEWS)/fge_func_ss.sdc --mode-sdc flow/fge_func.sdc \
+	  --netlist $(VIEWS_DIR)/fge.v --spef $(VIEWS_DIR)/fge_ss.spef --work $(VIEWS_DIR)-check/ss
+	python3 scripts/views/check_sdc.py --corner ff --sdc $(CHECKED_VIEWS)/fge_func_ff.sdc --mode-sdc flow/fge_func.sdc \
+	  --netlist $(VIEWS_DIR)/fge.v --spef $(VIEWS_DIR)/fge_ff.spef --work $(VIEWS_DIR)-check/ff
+	python3 scripts/views/check_sdc.py --corner ss --sdc $(CHECKED_VIEWS)/fge_shift_ss.sdc --mode-sdc flow/fge_shift.sdc \
+	  --netlist $(VIEWS_DIR)/fge.v --spef $(VIEWS_DIR)/fge_ss.spef --work $(VIEWS_DIR)-check/ss
+	python3 scripts/views/check_sdc.py --corner ff --sdc $(CHECKED_VIEWS)/fge_shift_ff.sdc --mode-sdc flow/fge_shift.sdc \
+	  --netlist $(VIEWS_DIR)/fge.v --spef $(VIEWS_DIR)/fge_ff.spef --work $(VIEWS_DIR)-check/ff
 
 # Floorplan and scan targets on the globally placed design
 check-floorplan: $(BUILD_DIR)/4_global.odb

@@ -52,11 +52,11 @@ the fast model takes the slow clock-to-output.
    * - Liberty, FF
      - ``views/fge_ff.lib``
      - Timing model at FF (0.77 V, 0 C) for hold, with its output tables lowered as described below
-   * - SDC, ``func``
-     - ``flow/fge_func.sdc``
-     - Functional mode at 941 ps, with the port budgets below
-   * - SDC, ``shift``
-     - ``flow/fge_shift.sdc``
+   * - SDC, ``func``, SS and FF
+     - ``views/fge_func_ss.sdc``, ``views/fge_func_ff.sdc``
+     - Functional mode at 941 ps, with the port budgets below (section Constraint files)
+   * - SDC, ``shift``, SS and FF
+     - ``views/fge_shift_ss.sdc``, ``views/fge_shift_ff.sdc``
      - Scan shift at 5 ns
 
 Both Liberty models are written from ``build/views/fge_func_views.sdc``, which is the functional SDC without
@@ -84,7 +84,8 @@ You build the views from the repository root:
 
 ``make views`` runs the flow up to ``build/fge/final.gds`` where it is not built yet, then runs
 ``flow/views.tcl`` once with ``VIEWS_CORNER=ss`` and once with ``VIEWS_CORNER=ff``. The views go to
-``build/views``, and the abstract and both Liberty models are copied to ``views``. The logs are
+``build/views``, and ``make update-views`` copies the abstract, both Liberty models and the four hand-off
+SDC files to ``views``. The logs are
 ``build/fge/views_ss.log`` and ``build/fge/views_ff.log``. Every view begins with a line that names the
 database it was written from.
 
@@ -242,6 +243,76 @@ measured from the reference. The minimum is 0 ps for every port in both modes.
 Every input enters exactly one flip-flop, placed at its pin, and every output comes straight from a
 flip-flop. The budgets assume a ``BUFx2_ASAP7_75t_R`` driver on every input and a load of 5 fF on every
 output, 10 fF on the denoised outputs.
+
+Constraint files
+----------------
+
+You time the block with the SDC files in ``views``, one for each mode and corner. Each is the flow's SDC of
+its mode with the block's mean clock arrival at that corner written into the budgets as a number, so it reads
+without the sign-off tool. The flow's own files, ``flow/fge_func.sdc`` and ``flow/fge_shift.sdc``, take the
+arrival from the sign-off tool as they are read and need it installed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 8 13 44
+
+   * - File
+     - Mode
+     - Corner
+     - Mean arrival
+     - Content
+   * - ``views/fge_func_ss.sdc``
+     - ``func``
+     - SS
+     - 235.902 ps
+     - Clock at 941 ps with ``scan_en`` and ``test_mode`` held at 0, budgets against the SS mean arrival
+   * - ``views/fge_func_ff.sdc``
+     - ``func``
+     - FF
+     - 170.736 ps
+     - The same against the FF mean arrival
+   * - ``views/fge_shift_ss.sdc``
+     - ``shift``
+     - SS
+     - 232.285 ps
+     - Clock at 5 ns with ``scan_en`` and ``test_mode`` held at 1, budgets against the SS mean arrival
+   * - ``views/fge_shift_ff.sdc``
+     - ``shift``
+     - FF
+     - 169.038 ps
+     - The same against the FF mean arrival
+
+Each file contains the propagated clock, its uncertainty, the case analysis of its mode, the derates, the
+drivers and loads above, and the port delays, all against the clock edge at the ``clk`` pin. A budget that
+counts from the mean arrival has the arrival added to its input delay and taken from its output delay. In
+``fge_func_ss.sdc`` the 425 ps sample input budget therefore reads 660.902 ps, and the 0 ps minimum output
+delay reads -235.902 ps. The records budgets count from the clock pin and are unchanged. The first line of
+each file names the database that it was written from, and a comment above the budgets gives its mean
+arrival. The arrivals in the table come from views written from a rebuild of the REL1 layout, whose abstract
+and models equal the committed ones.
+
+Use the SS files for setup and the FF files for hold, each with the netlist and SPEF of its own corner. The
+mean is 65.2 ps lower at FF than at SS, so a file gives wrong budgets at the other corner. A reference
+pin could serve both corners only if a port register lay within 1 ps of the mean at both, and none does.
+
+The mean arrival is the average over the flop clock pins of the arrival midway between the early and late
+clock paths, with clock gates and macros left out. It is the mean against which the flow sets the budgets.
+In ``shift`` it covers only the 1,933 flops that no clock gate drives, because with ``scan_en`` at 1 OpenSTA
+passes no rising edge through the gates. Under the ``shift`` files OpenSTA therefore times no scan link to or
+from the other 17,469 flops.
+
+``make check-views`` reads each file back. It times the netlist with the SPEF of the file's corner under the
+file alone, measures the mean arrival there and compares it with the arrival that the file's budgets imply
+against the flow's SDC of the same mode. The check fails where the two differ by more than 1 ps, and on a
+file that is missing, sources another file, names a reference pin, reads with a warning, or drops or changes
+a budget. It reads the files in ``views``, and ``CHECKED_VIEWS=build/views`` makes it read a new build before
+``make update-views`` copies it there. A file read at the other corner fails by the distance between the
+means. You can see this by reading the SS file of ``func`` at FF:
+
+.. code-block:: text
+
+   python3 scripts/views/check_sdc.py --corner ff --sdc views/fge_func_ss.sdc --mode-sdc flow/fge_func.sdc \
+     --netlist build/views/fge.v --spef build/views/fge_ff.spef --work build/views-check/ff
 
 Records port
 ------------
@@ -557,8 +628,9 @@ records carry no instance identifier, so the bridge must keep the two records st
 Known limits
 ============
 
-* Release 1.0 (tag ``v1.0``) is run REL1, a whole rebuild of the flow from a clean clone, with its release
-  sign-off W7 (SIGNOFF PASS). REL1 reproduced the layout of run R5, from which the committed views were
+* Release 1.0 is commit 96391b6, built by run REL1, a whole rebuild of the flow from a clean clone, with its
+  release sign-off W7 (SIGNOFF PASS). The repository carries no tags, so the README names each release by
+  its commit. REL1 reproduced the layout of run R5, from which the committed views were
   taken, and W7's check of rebuilt views found them equal to REL1's.
 * The macro places in section Macros come from the placed database; they are fixed from the floorplan on.
 * The FF model's output tables are lowered to the early clock-to-output, so setup through the outputs at FF
@@ -575,8 +647,8 @@ Known limits
   applies a 10% derate to the macros to cover them.
 * The kit has no layout of the macros, so the GDS holds them as empty cells. DRC and LVS at the SoC level
   must treat them as black boxes.
-* Both SDC files source the sign-off's ``sdc.tcl`` for the mean clock arrival, so they read only where
-  ``/opt/signoff`` is installed.
+* The flow's own SDC files source the sign-off's ``sdc.tcl`` for the mean clock arrival, so they read only
+  where ``/opt/signoff`` is installed. The hand-off SDC files in ``views`` read without it.
 * ``smp_tready`` comes from a register, so while the ISP tile holds back the last beat of a plane it is low
   in every other clock, and the last beat can wait one clock. ``rec_tready`` likewise lets a record beat
   through only in every other clock.
