@@ -42,10 +42,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -max_buffer_percent $max_buffer_percent
 # Hold is repaired here, the last time before routing, to a margin that
 # covers the fall of hold slack from these routes to sign-off's extraction.
-# Sign-off found 4 endpoints short by up to 1.6 ps at FF with a 5 ps margin
-# (W3), and the worst at +3.7 ps with 10 ps (W7), so the worst endpoint
-# fell by about 6.5 ps.
-set route_hold_margin 8
+# On the 1.0 layout (run BL1) the largest fall of an endpoint that stood 5 to
+# 15 ps above a miss was 7.9 ps on a scan link, 7.7 ps on a data pin and
+# 9.3 ps at other endpoints (a macro enable). R6 repaired to 8 ps and W9
+# found +1.2 ps at FF.
+set route_hold_margin 10
 set before [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $max_buffer_percent
 
