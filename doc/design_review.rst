@@ -155,3 +155,77 @@ of the named runs, which are listed with their commits in the run records.
      - Mutant run of sign-off (the decrement's top bit is the one survivor of the control draw). The bench's
        assertion ``!group_done || !update_running`` checks the last step of the proof in every run.
      - Fixed in the RTL (commit 537dc90). The remaining survivor changes no output, by the invariant above.
+
+Review of the release 1.1 plan
+==============================
+
+The plan for release 1.1 recovers area and power by stitching the scan chains in the order of the clock tree
+and by setting the hold margins from measured drift. It was read again against the records of release 1.0
+and the flow, looking for ways in which the work as planned would fail or mislead, and corrected for each
+case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 17 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - High
+     - CI and the final scan check read the chains of the global placement database and their lengths.
+       Chains stitched again after the tree would ship unchecked, and the final flush, given the old lengths,
+       would fail on any chain whose length moved.
+     - The global placement stage plans the clock tree and stitches the chains in its order, and the tree
+       stage builds the tree from that plan. The chains that ship are the ones that the floorplan check, the
+       scan shift check and the final checks read, with their real lengths, and no chain net is left behind.
+     - CI's floorplan and scan checks, and the final scan flush on the release build of 1.1
+     - Floorplan and scan shift checks pass on the chains of R6 (16 chains of 1,198 to 1,226 flops). The
+       release build of 1.1 has not been made.
+   * - P2
+     - Medium
+     - A bound of 1,275 flops on the longest chain, a ban on links across quadrants and the floorplan check's 5%
+       balance cannot all hold. At 19,402 flops the longest chain may have 1,272, and tiles and quadrants are
+       cut by area, not by flop count.
+     - Chains stay within 5% of each other. The flops of each tile and quadrant are counted first, and a chain
+       crosses a boundary only where the balance needs it. Each cut moves by at most 14 flops to the link
+       whose clock paths part highest.
+     - Stitching report with the links by the level at which their clock paths part
+     - R6: tiles hold 311 to 2,029 flops and quadrants 2,372 to 6,013. 14 links cross a tile boundary and 3 a
+       quadrant boundary, against 1,915 and 527 in REL1 (BL1).
+   * - P3
+     - High
+     - Margins set from the mean drift from global routes to sign-off leave the worst endpoint short (5 ps on
+       the global routes gave -1.6 ps at sign-off), and the margin after the tree has no measurement behind
+       it. Under the shift constraints OpenSTA passes no edge through a clock gate with SE at 1, so the flow's
+       own shift timing leaves gated flops untimed.
+     - Drift is measured in functional mode, by class, from the estimate after the tree to the global routes
+       and from the global routes to sign-off, and each margin covers the worst endpoint of its class. The
+       functional repair covers every scan input, gated or not.
+     - Baseline run BL1 on the 1.0 layout; hold at FF in the sign-off of the 1.1 release
+     - BL1 measured the drift (runs/baseline.rst). The margins are 8 ps after the tree and 10 ps on the
+       global routes. R6 ran with 8 ps on both and W9 found hold +1.2 ps at FF. Hold at FF in the sign-off of
+       the 1.1 release is open until its release run.
+   * - P4
+     - High
+     - Views renewed after the record and release runs make the rebuilt check fail, since the models' scan port
+       arcs come from the chains' first and last flops. A listed sign-off miss would also stop a release run,
+       and 1.1 could ship unsigned in place of a signed-off 1.0.
+     - Views, pin table and integration notes are renewed and committed first, then the record run, then the
+       release from a clean clone of that commit. Only the recovery targets may stay listed. A sign-off or
+       bench miss stops 1.1, and 1.0 stays the release.
+     - The release run of 1.1 with the rebuilt and record checks
+     - Open. Release 1.0 (96391b6) stays the release until then.
+   * - P5
+     - Medium
+     - A hand-off SDC with one number per budget is right at one corner only (the mean arrival differs by about
+       47 ps between SS and FF), and a read-back that times model and netlist under the same file cannot see
+       it.
+     - The views stage writes one hand-off SDC for each mode and corner, with the budgets counted from that
+       corner's mean arrival, and the read-back compares the arrival that each file implies with the mean
+       that flat timing measures at its corner.
+     - ``make check-views``, seen to fail with the SS figures read at FF
+     - See the record of the views check.

@@ -77,3 +77,9 @@ the run ended ``ci: 6 passed, 0 failed`` in 20 minutes.
 C6 repeated the whole CI on commit 12d51d8, the first with the records of release 1.0, from a clean clone
 under ``env -i`` with HOME empty and TERM unset, with no other run beside it. It ended
 ``ci: 6 passed, 0 failed`` in 14 minutes; the mutant runs took 680 s of it, with the same two survivors.
+
+C7 repeated the whole CI on commit 920bf56, the first with the chains stitched in the order of the clock tree
+and the tool check, from a clean clone under ``env -i`` with HOME empty and TERM unset, beside the sign-off
+run W9 at 8 cores. The tool check passed without ``PYTHON_EXE``, which the CI targets do not need. The
+floorplan check passed on chains of 1,198 to 1,226 flops, the scan shift flushed all 16 chains, and the run
+ended ``ci: 6 passed, 0 failed`` in 16 minutes, the mutant runs taking 619 s of it.

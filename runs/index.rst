@@ -319,6 +319,16 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      - 115,748
      - 6 passed in 14 minutes, after the release records
+   * - C7
+     - 920bf56, clean clone, ``env -i``
+     - CI: function checks, global placement, early sign-off, own checks
+     -
+     -
+     -
+     -
+     -
+     - 115,748
+     - 6 passed in 16 minutes, chains in tree order
    * - E5
      - 0fba6ed (try 1) and 772cf20 (try 2), on R4
      - ECO by threshold flavour, no routing
@@ -361,7 +371,7 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 128,924
      - SIGNOFF PASS, 29 checks; worst slew 289.2 ps; IR drop 1.18% VDD, 1.51% VSS; 82.2 mW
    * - REL1
-     - 96391b6, clean clone, ``make final`` and the views (release 1.0, tag ``v1.0``)
+     - 96391b6, clean clone, ``make final`` and the views (release 1.0)
      - final database and views
      - +7.2 (ECO stage's extraction)
      - 0
@@ -380,6 +390,56 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - pass
      - 128,924
      - SIGNOFF PASS, 30 checks with the record; figures equal W6's
+   * - BL1
+     - d7b0d52 (flow of 96391b6), clean clone, ``make final``
+     - final database; hold and power baseline
+     - +7.2 (ECO stage's extraction)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router)
+     - 128,924
+     - rebuild of REL1, final picture equal; hold buffers by class, drift and power by group
+   * - W8
+     - BL1, d7b0d52
+     - sign-off of the power and timing groups
+     - +7.2
+     - 0
+     - +3.7 (FF)
+     -
+     -
+     - 128,924
+     - SIGNOFF PARTIAL, 9 passed; 82.153 mW, equal to W7
+   * - T12
+     - working copy of 6269ef1
+     - clock tree
+     - -126.6 (before repair)
+     -
+     - -124.0 (before repair)
+     -
+     -
+     -
+     - tree planned before the record registers moved: skew 88.8 ps
+   * - R6
+     - working copy of 78c398c, 6 threads
+     - final database
+     - +3.2 (ECO stage's extraction)
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 (router)
+     - 121,523
+     - tree-order chains; 1,195 hold buffers (8,597 in BL1)
+   * - W9
+     - R6, 78c398c
+     - sign-off without record, rebuilt and the function group
+     - +3.2
+     - 0
+     - +1.2 (FF)
+     -
+     - W9_DRC
+     - 121,523
+     - W9_VERDICT
 
 Records:
 
@@ -389,7 +449,7 @@ Records:
 - ``mutants.rst``: B1, the surviving mutants and the tests that now catch them.
 - ``reset_check.rst``: the four-state reset check and the reset of the denoised sideband.
 - ``clock_tree.rst``: T1 to T3, the first clock trees and why they miss the caps.
-- ``ci_rehearsal.rst``: C1 to C6, the whole CI from a clean clone, and the function figures it gave.
+- ``ci_rehearsal.rst``: C1 to C7, the whole CI from a clean clone, and the function figures it gave.
 - ``own_checks.rst``: the project's own checks, each on a bad input and on a good one.
 - ``first_full_pass.rst``: S4, P5, R1 and W1, the first routed layout and its whole sign-off run.
 - ``second_pass.rst``: P6, T11, R2 and W2, the routed H-tree with the buffered scan enable and its whole
@@ -402,3 +462,7 @@ Records:
 - ``fifth_pass.rst``: R5 and W6, the 20% slew margin and the whole sign-off run that passed.
 - ``closure.rst``: every class from W1 to W6, its cause and its fix.
 - ``release.rst``: REL1 and W7, release 1.0 from a clean clone and its release sign-off.
+- ``baseline.rst``: BL1 and W8, the hold buffers, hold drift and power of the 1.0 layout that release 1.1 is
+  measured against.
+- ``tree_order_scan.rst``: T12, R6 and W9, the scan chains in the order of the clock tree, and the first
+  whole flow and sign-off of release 1.1's work.

@@ -171,3 +171,21 @@ Not run
 - The clock report was not run on a clock tree, as none exists for this placement. It fails on the caps of
   the trial trees (record First clock trees).
 - The final database does not exist yet, so its utilization is still to be measured.
+
+Tool check
+----------
+
+``flow/check_tools.sh`` runs ahead of synthesis in every make run that reaches it (``make tools`` alone). It
+checks the commands and the platform that every stage needs, ``PYTHON_EXE`` and its KLayout module where the
+target reaches the GDS or the views check (``final``, ``views``, ``check-views``), and ``signoff``, Verilator
+and Icarus for ``make signoff``. With an empty build folder:
+
+.. code-block:: text
+
+   $ env -u PYTHON_EXE make final
+   Missing: PYTHON_EXE, a Python with the klayout module (on the chip machine /opt/eda/bin/python3)
+   Tool check failed: 1 missing
+   make: *** [Makefile:53: tools] Error 1
+
+It stopped after 1.5 s, before synthesis. With ``PATH=/usr/bin:/bin`` it named ``yosys``, ``openroad`` and
+``signoff`` as missing. With the chip machine's usual environment it printed ``Tool check passed``.
