@@ -183,8 +183,8 @@ case below.
        stage builds the tree from that plan. The chains that ship are the ones that the floorplan check, the
        scan shift check and the final checks read, with their real lengths, and no chain net is left behind.
      - CI's floorplan and scan checks, and the final scan flush on the release build of 1.1
-     - Floorplan and scan shift checks pass on the chains of R6 (16 chains of 1,198 to 1,226 flops). The
-       release build of 1.1 has not been made.
+     - Floorplan and scan shift checks pass on the chains of R6 (16 chains of 1,198 to 1,226 flops), in CI
+       (C7) and on R6's final database. The release build of 1.1 has not been made.
    * - P2
      - Medium
      - A bound of 1,275 flops on the longest chain, a ban on links across quadrants and the floorplan check's 5%
@@ -228,4 +228,5 @@ case below.
        corner's mean arrival, and the read-back compares the arrival that each file implies with the mean
        that flat timing measures at its corner.
      - ``make check-views``, seen to fail with the SS figures read at FF
-     - See the record of the views check.
+     - ``make check-views`` passes on the four files written from BL1's rebuild of the REL1 layout, and the
+       ``func`` SS file read at FF fails by 65.2 ps (the record of the own checks).

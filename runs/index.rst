@@ -437,9 +437,9 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 0
      - +1.2 (FF)
      -
-     - W9_DRC
+     - 1 (V1.S.2)
      - 121,523
-     - W9_VERDICT
+     - SIGNOFF FAIL, 21 passed; drc, and goals without the bench; 81.985 mW
 
 Records:
 

@@ -189,3 +189,16 @@ and Icarus for ``make signoff``. With an empty build folder:
 
 It stopped after 1.5 s, before synthesis. With ``PATH=/usr/bin:/bin`` it named ``yosys``, ``openroad`` and
 ``signoff`` as missing. With the chip machine's usual environment it printed ``Tool check passed``.
+
+Hand-off constraint check
+-------------------------
+
+``scripts/views/check_sdc.py``, which ``make check-views`` runs on each hand-off SDC file, was run on the
+views written from BL1's rebuild of the REL1 layout. All four files passed, each within 0.001 ps of the mean
+arrival that a fresh session measured at its corner (func 235.902 ps at SS and 170.736 ps at FF, shift
+232.285 ps and 169.038 ps). The ``func`` SS file read at FF failed, exit 1::
+
+   +65.166 ps from the mean 170.736 ps of flat timing at FF
+
+The flow's own ``flow/fge_func.sdc`` given as a hand-off file failed on its ``source`` line, and a copy with
+a misspelled port failed on the warning that reading it gave.

@@ -197,10 +197,21 @@ the bench, coverage and mutants checks, which CI runs on the unchanged RTL.
    FAIL  drc          3 of 4 items passed, 2049 s
          fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2
          end-cap : 23nm' at (45.74, 47.15) in fge; stock blocks have none
-   PASS  ir, power, clocks, electrical, lvs, equiv, gatesim, macros, grid, placement, structure, size, ...
+   ERROR goals        3 of 5 items passed
+         error bench_sustained_samples: this run measured no figure bench_sustained_samples
+   figures: cell_area_um2=17217 wire_length_um=7.4738e+05 power_mw=81.985 setup_slack_ns=0.003165
+            hold_slack_ns=0.00117 timed_endpoints=80381
+   SIGNOFF FAIL fge (not signed off): 21 passed; failed: drc, goals; not applicable: antenna
+
+Passed: size, structure, placement, crossings, equiv, grid, lvs, electrical, parasitics, slack, corners,
+macros, gatesim, power, exceptions, constrained, clocks, sdc, ir, routing and rtl. The goals check failed
+only because the bench, whose figures two of its goals read, was left out of the run.
 
 The one DRC fault is a sign-off miss, so R6 is no release candidate. The detailed router reported no
-violation, and the same rule was clean on every layout of release 1.0. It was not looked into in this run.
+violation, and the same rule was clean on every layout of release 1.0. The marker (45.738, 47.139 to 45.748,
+47.163 um) lies on the clock gate ``u_fdct.transpose.rows[1].columns[7].gate_entry.u_icg`` (ICGx5 at
+44.496, 47.250 um), beside the ICGx6p67DC of ``rows[0].columns[2]`` and two scan flops, so two V1 cuts on
+the gate's pins stand 23 nm or less apart corner to corner. Its cause and fix were not looked into further.
 
 The project's own checks on R6, with W9's SS extraction:
 
@@ -210,6 +221,7 @@ The project's own checks on R6, with W9's SS extraction:
    PASS insertion delay 254.8 ps within 350.0 ps
    PASS skew 43.8 ps within 80.0 ps
    VT SHARE PASS: SLVT 2.64% of 121523 cells, cap 32%
+   SCAN PASS: 16 chains shift their patterns      (final database, lengths from 4_global_chains.txt)
 
 Power by group, from W9's power check with the scripts of BL1 (scripts/baseline):
 
@@ -240,10 +252,14 @@ Power by group, from W9's power check with the scripts of BL1 (scripts/baseline)
 
 The hold buffers counted here are those of all three repairs, the placement stage's included. The routed
 design has 121,523 cells against 128,924: 7,414 fewer hold buffers, 18 fewer clock cells and 31 more other
-cells. The saving in power is 0.168 mW, because the macros draw three quarters of it.
+cells. The cell area fell from 17,757 to 17,217 um², and the wire length rose from 732,310 to 747,380 um,
+since links that follow the tree are longer than those of the location strips and the chains of the northern
+tiles reach their pins on the south edge. The saving in power is 0.168 mW, because the macros draw three
+quarters of it.
 
 Not run
 -------
 
-The views, the pin table and the scan flush of the final database (``make final-checks``) were not run on R6,
-and the whole flow of the flow on main (hold margin 10 ps on the global routes) has not run.
+The views and the pin table were not made from R6, and of ``make final-checks`` only the clock report, the
+SLVT share and the scan flush ran. The flow as it stands on main (hold margin 10 ps on the global routes) has
+not run.

@@ -9,21 +9,26 @@ with nine SRAM macros.
 
 ![Routed fge](doc/images/fge_routed.png)
 
-The picture is the routed and filled layout of run REL1 (release 1.0, flow of 96391b6, runs/index.rst; the
+The picture is the routed and filled layout of run REL1 (release 1.0, commit 96391b6, runs/index.rst; the
 same picture as R5's), drawn by flow/layout_image.py: each unit in its colour, clock tree cells in black,
 and the nine macros named. The line buffers sit on the west edge, the frame totals (FT) on the east edge, the
 overlap-add macros in the south-east corner and the region queue in the north-east.
 
 ## Status
 
-The design is **signed off at its targets, and release 1.0 is made**. Tag `v1.0` is on 96391b6, the commit
-that the release run built; its records follow in later commits, which change only the README, runs/, the
-integration notes and a Makefile comment. The release run REL1 is the whole flow of 96391b6 from a clean
-clone (`make final`, then the views), and its sign-off W7, `signoff run signoff/fge.toml --release`, ended in
-**SIGNOFF PASS**: 30 checks passed, among them the record of runs/signoff.csv; frozen, antenna, levels and
-faults had nothing to judge. Nothing stands in `signoff/pending`. REL1 reproduced the fifth pass R5 exactly
-(the same final DEF, picture and views), and W7's figures equal those of W6, the earlier whole sign-off of R5
-(runs/release.rst). The figures below are W7's.
+Release 1.0 is **signed off at its targets**. It is commit 96391b6, which its release run REL1 built from a
+clean clone (`make final`, then the views), and its sign-off W7, `signoff run signoff/fge.toml --release`,
+ended in **SIGNOFF PASS** with 30 checks (runs/release.rst). Release 1.1, which stitches the scan chains in
+the order of the clock tree and sets the hold margins from measured drift, is in progress and not yet signed
+off (section Release 1.1 below). The flow on main is 1.1's, so until 1.1 is released, build release 1.0 from
+its commit.
+
+| Release | Commit | Release run | Verdict |
+|---|---|---|---|
+| 1.0 | 96391b6 | REL1 (flow), W7 (`--release`) | SIGNOFF PASS, 30 checks |
+| 1.1 | not made | | |
+
+The table of targets holds release 1.0's figures, from W7 and REL1.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -51,6 +56,46 @@ The runs are listed in [runs/index.rst](runs/index.rst), each with its commit. `
 figures of W6 (`--record`), which W7 compared with its own and found equal; runs/fifth_pass.rst holds the
 record of R5 and W6, and runs/release.rst that of REL1 and W7.
 
+## Release 1.1
+
+Release 1.1 takes out the hold buffers that the scan chains of 1.0 needed, with their area and power, and
+keeps every target of 1.0. The RTL is 1.0's. The global placement stage now plans the clock tree and stitches
+the chains in its order (runs/tree_order_scan.rst), and the hold margins come from the drift that the
+baseline run BL1 measured on the 1.0 layout (runs/baseline.rst). Run R6 is the whole flow of commit 78c398c
+from synthesis, in a build folder of its own, on 6 threads in place of 8, so an 8-thread build of that commit
+can differ from it in detail. W9 is its sign-off without the record, rebuilt, bench, coverage and mutants
+checks. The tree stage's link report and its box procedure changed after R6, and that stage, run again on
+R6's placement, gave the same tree. The hold buffers below are those of the repairs after the tree and on
+the global routes.
+
+| Figure | 1.0 (REL1, BL1) | 1.1 work (R6, W9) |
+|---|---|---|
+| Scan links that part above a leaf buffer | 13,557 | 2,188 |
+| Scan links under 5 ps of hold after the tree | 3,327 | 47 |
+| Hold buffers after the tree, on scan links | 4,236, 3,550 | 997, 109 |
+| Hold buffers on the global routes, on scan links | 4,361, 3,692 | 198, 18 |
+| Hold buffers in all, on scan links (targets 4,298 and 724) | 8,597, 7,242 | 1,195, 127 |
+| Global-route stage (with its repair) | 86.5 min on 8 threads (REL1 itself: 109.9) | 42.8 min on 6 threads |
+| Setup at SS, hold at FF (sign-off) | +7.2 ps, +3.7 ps | +3.2 ps, +1.2 ps |
+| Insertion delay, skew (own report, sign-off's SS extraction) | 208.6 to 254.6 ps, 46.0 ps | 211.0 to 254.8 ps, 43.8 ps |
+| Routed cells, cell area, wire length | 128,924, 17,757 um², 732,310 um | 121,523, 17,217 um², 747,380 um |
+| Power at TT on the sustained workload (hold buffers) | 82.153 mW (0.108 mW) | 81.985 mW (0.026 mW) |
+
+The cells fell by 7,401 and the cell area by 540 um², but the wire length rose by 15,070 um (2.1%): links
+that follow the tree are longer than those of the location strips, and the chains in the northern tiles
+reach their pins on the south edge over up to 170 um. The power fell by only 0.168 mW, because the macros
+draw three quarters of it and the hold buffers drew 0.108 mW in 1.0.
+
+W9 ended in SIGNOFF FAIL with 21 checks passed, among them slack, clocks, electrical, IR, power, LVS,
+equivalence, RTL match and the gate-level runs. Its goals check could not read the bench's throughput
+figures, because the bench was left out of the run. DRC found one V1 corner-to-corner spacing fault (rule
+V1.S.2, at 45.74, 47.15 um, on a clock gate's pins), which the router had not reported. That is a sign-off miss, so R6 cannot be the 1.1
+release, and the layout of the next whole run must be clean of it. Since R6 the hold margin on the global
+routes has risen from 8 to 10 ps (commit 05bbffe), so no run has yet been made of the flow as it stands on
+main. Still to do for 1.1: a whole flow of main on 8 threads, clean of that fault, then views, pin table and
+integration notes renewed from it, the record run, and the release run from a clean clone (design review,
+finding P4).
+
 ## Known limits
 
 - The cell count is more than twice the plan's at every lane count (section Figures from the first synthesis
@@ -68,8 +113,9 @@ record of R5 and W6, and runs/release.rst that of REL1 and W7.
   counter decrement, which no input sets at four lanes (design review, finding M1).
 - The detailed router of this OpenROAD routes every net again when cells are added after routing, so the
   ECO stage only swaps threshold flavours (runs/eco.rst); in R5 and REL1 it found nothing to swap.
-- The scan chains are stitched by location before the clock tree exists, so most links join flops on
-  different leaves, and about 3,600 hold buffers sit on scan links (runs/clock_tree.rst).
+- In release 1.0 the scan chains are stitched by location before the clock tree exists, so most links join
+  flops on different leaves, and 7,242 hold buffers sit on scan links (runs/baseline.rst). Release 1.1
+  stitches them in the order of the tree.
 - Icarus cannot read the RTL, so the four-state check runs on the synthesized netlist only.
 - The reference model predicts queue admission and record timing with a clock estimate. Cases keep 512
   clocks of margin around each race, and record fields that still depend on timing are masked in the
@@ -79,8 +125,11 @@ record of R5 and W6, and runs/release.rst that of REL1 and W7.
 
 You need the tools that the chip machine provides: `signoff` (the sign-off command, which is the project's
 sign-off), Yosys 0.69 with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, Python 3
-with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`). `build/` holds
-every generated file and is never committed.
+with NumPy, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`), and in
+`$PYTHON_EXE` a Python with the KLayout module (`/opt/eda/bin/python3` on the chip machine), which the GDS
+step and the views check run. `make tools` checks all of these, and every make run that starts the flow runs
+that check first, so a missing tool or variable stops it within seconds. `build/` holds every generated file
+and is never committed.
 
 | Command | What it does |
 |---|---|
