@@ -486,4 +486,6 @@ not used here.
 Scan shift was not measured. Under ``flow/fge_shift.sdc`` OpenSTA passes no rising edge through a clock gate
 whose SE is held at 1, so the flow's own timing leaves the flops behind clock gates untimed in that mode, and
 every drift figure here is in func mode. Setup drift, the TT and SS corners and the drift of the placement
-stage's repair were not measured. The margins are proposed and not tried, since no flow ran with them.
+stage's repair were not measured. The margins were proposed before any flow ran with them. The flow then took one margin for each repair, the
+largest of the classes': 8 ps after the tree, and on the global routes 8 ps in R6 and 10 ps since. R6 with
+8 ps on both ended at hold +1.2 ps at FF in its sign-off W9 (runs/tree_order_scan.rst).
