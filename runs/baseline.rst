@@ -22,8 +22,9 @@ You can find the scripts in ``scripts/baseline``. Each OpenROAD session reads on
 
 ``OUT`` receives the reports, and ``SIGNOFF_OUT`` is the output folder of a sign-off run of the power and
 timing groups on the same build, such as ``signoff run signoff/fge.toml --only power,timing --out
-SIGNOFF_OUT -j 4``. The steps ``links``, ``post-tree``, ``route`` and ``power`` can run alone. The whole
-script takes about 45 minutes, most of it in the global route of the post-tree step.
+SIGNOFF_OUT -j 4``. The steps ``links``, ``post-tree``, ``route`` and ``power`` can run alone. On the REL1
+rebuild the whole script took 42 minutes, most of it in the global route of the post-tree step, and a
+second run of it wrote every report of BL1 again unchanged.
 
 Hold buffers by class
 ---------------------

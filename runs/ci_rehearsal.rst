@@ -83,3 +83,6 @@ and the tool check, from a clean clone under ``env -i`` with HOME empty and TERM
 run W9 at 8 cores. The tool check passed without ``PYTHON_EXE``, which the CI targets do not need. The
 floorplan check passed on chains of 1,198 to 1,226 flops, the scan shift flushed all 16 chains, and the run
 ended ``ci: 6 passed, 0 failed`` in 16 minutes, the mutant runs taking 619 s of it.
+
+C8 repeated it on commit 337074b, which adds the 10 ps margin on the global routes and the records, in the
+same way with no other run beside it. It ended ``ci: 6 passed, 0 failed`` in 14 minutes.
