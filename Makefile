@@ -153,10 +153,17 @@ views: $(BUILD_DIR)/final.gds flow/views.tcl
 	$(call run,views_ff,env VIEWS_CORNER=ff VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
 
 # Take the built abstract, models and hand-off constraints into the
-# committed views, which sign-off then holds equal to every later build
+# committed views, which sign-off then holds equal to every later build.
+# VIEWS_RUN names the run that built them, in the header of each hand-off
+# SDC (make update-views VIEWS_RUN=R7).
+HANDOFF_SDC := fge_func_ss.sdc fge_func_ff.sdc fge_shift_ss.sdc fge_shift_ff.sdc
+
 update-views:
+	@test -n "$(VIEWS_RUN)" || { echo "update-views: name the run that built the views, VIEWS_RUN=..."; exit 1; }
 	cp $(VIEWS_DIR)/fge.lef $(VIEWS_DIR)/fge_ss.lib $(VIEWS_DIR)/fge_ff.lib views/
-	cp $(VIEWS_DIR)/fge_func_ss.sdc $(VIEWS_DIR)/fge_func_ff.sdc $(VIEWS_DIR)/fge_shift_ss.sdc $(VIEWS_DIR)/fge_shift_ff.sdc views/
+	for sdc in $(HANDOFF_SDC); do \
+	  sed '1a # Taken into views/ by make update-views from run $(VIEWS_RUN) (runs/index.rst)' $(VIEWS_DIR)/$$sdc > views/$$sdc; \
+	done
 	$(OPENROAD) scripts/pin_table.tcl
 
 # Read the views back: the abstract against the GDS, the models and the

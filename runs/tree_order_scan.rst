@@ -208,10 +208,21 @@ macros, gatesim, power, exceptions, constrained, clocks, sdc, ir, routing and rt
 only because the bench, whose figures two of its goals read, was left out of the run.
 
 The one DRC fault is a sign-off miss, so R6 is no release candidate. The detailed router reported no
-violation, and the same rule was clean on every layout of release 1.0. The marker (45.738, 47.139 to 45.748,
-47.163 um) lies on the clock gate ``u_fdct.transpose.rows[1].columns[7].gate_entry.u_icg`` (ICGx5 at
-44.496, 47.250 um), beside the ICGx6p67DC of ``rows[0].columns[2]`` and two scan flops, so two V1 cuts on
-the gate's pins stand 23 nm or less apart corner to corner. Its cause and fix were not looked into further.
+violation, and the same rule was clean on every layout of release 1.0. The shapes on V1 and M2 of R6's GDS
+around the marker (45.738, 47.139 to 45.748, 47.163 um), read with KLayout, and the routing of R6's DEF
+show the pair: the cut of a VIA12 at (45.720, 47.160 to 45.738, 47.178) that the router dropped on the M1
+of the CLK pin of the ICGx6p67DC of ``u_fdct.transpose.rows[0].columns[2].gate_entry.u_icg`` (placed at
+43.416, 46.980 um), on the tap net ``clknet_clktap_12``, and the cell's own V1 cut of that pin at (45.748,
+47.124 to 45.766, 47.142). They stand 10 nm apart across and 18 nm up, 20.6 nm corner to corner, where the
+deck asks 23 nm between two cuts with M2 end-caps; the technology LEF gives the router only 18 nm of cut
+spacing. (An earlier reading of this record put the marker on the ICGx5 of ``rows[1].columns[7]``, whose
+box is next to it; both cuts lie inside the ICGx6p67DC.) The cells that hold V1 cuts are the clock gates and
+the flops (SDFHx1 has six on its D, SE and SI pins and eleven more in its obstructions), 296,141 cuts on
+R6's database; the router's own cuts stand on its tracks and never meet that corner. Commit e8484cc puts a
+V1 obstruction grown by 5 nm over each cell cut for the detailed route only, so that the router's 18 nm
+from it leaves 23 nm from the cut, and removes them before the stage writes its database. Pin access on
+R6's global-route database, with and without them, found the same access points (359 unique instances, no
+pin without one); run R7 is the first route with them (runs/release_1_1.rst).
 
 The project's own checks on R6, with W9's SS extraction:
 
