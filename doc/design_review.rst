@@ -184,7 +184,8 @@ case below.
        scan shift check and the final checks read, with their real lengths, and no chain net is left behind.
      - CI's floorplan and scan checks, and the final scan flush on the release build of 1.1
      - Floorplan and scan shift checks pass on the chains of R6 (16 chains of 1,198 to 1,226 flops), in CI
-       (C7) and on R6's final database. The release build of 1.1 has not been made.
+       (C7) and on R6's final database; R7 has the same chains, and its final scan flush passes (run record
+       Release 1.1 build). The release build of 1.1 has not been made.
    * - P2
      - Medium
      - A bound of 1,275 flops on the longest chain, a ban on links across quadrants and the floorplan check's 5%
@@ -207,8 +208,9 @@ case below.
        functional repair covers every scan input, gated or not.
      - Baseline run BL1 on the 1.0 layout; hold at FF in the sign-off of the 1.1 release
      - BL1 measured the drift (runs/baseline.rst). The margins are 8 ps after the tree and 10 ps on the
-       global routes. R6 ran with 8 ps on both and W9 found hold +1.2 ps at FF. Hold at FF in the sign-off of
-       the 1.1 release is open until its release run.
+       global routes. R6 ran with 8 ps on both and W9 found hold +1.2 ps at FF; R7 ran with 8 and 10 ps and its
+       record run W10 found +1.2 ps on the same path (from ``scan_in[14]``). Hold at FF in the sign-off of the
+       1.1 release is open until its release run.
    * - P4
      - High
      - Views renewed after the record and release runs make the rebuilt check fail, since the models' scan port
@@ -218,7 +220,9 @@ case below.
        release from a clean clone of that commit. Only the recovery targets may stay listed. A sign-off or
        bench miss stops 1.1, and 1.0 stays the release.
      - The release run of 1.1 with the rebuilt and record checks
-     - Open. Release 1.0 (96391b6) stays the release until then.
+     - Views, pin table and integration notes renewed from R7 (61673f1), then the record run W10 (SIGNOFF
+       PASS, 28 checks) and its ``runs/signoff.csv``. The release run is open; release 1.0 (96391b6) stays
+       the release until then.
    * - P5
      - Medium
      - A hand-off SDC with one number per budget is right at one corner only (the mean arrival differs by about
@@ -229,4 +233,5 @@ case below.
        that flat timing measures at its corner.
      - ``make check-views``, seen to fail with the SS figures read at FF
      - ``make check-views`` passes on the four files written from BL1's rebuild of the REL1 layout, and the
-       ``func`` SS file read at FF fails by 65.2 ps (the record of the own checks).
+       ``func`` SS file read at FF fails by 65.2 ps (the record of the own checks). It passes on R7's four
+       files too (237.831 ps at SS, 172.149 ps at FF in ``func``).

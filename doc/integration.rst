@@ -179,9 +179,12 @@ of insertion delay and 60 ps of skew at SS, and both caps apply to every sink of
    * - Pre-route estimate at SS (run T10, placed database of commit 40b3210, clock wires estimated on M5 and
        M6)
      - Insertion 230.8 to 276.4 ps, mean 258.6 ps, skew 45.5 ps
-   * - Insertion delay at SS, routed (release run REL1, flow of 96391b6, sign-off's SS parasitics of run W7;
-       equal to run R5's)
+   * - Insertion delay at SS, routed, release 1.0 (release run REL1, flow of 96391b6, sign-off's SS
+       parasitics of run W7; equal to run R5's)
      - 208.6 to 254.6 ps, mean 235.9 ps, skew 46.0 ps
+   * - Insertion delay at SS, routed, release 1.1 work (build R7, flow of e8484cc, sign-off's SS parasitics
+       of its record run W10)
+     - 211.7 to 255.7 ps, mean 237.8 ps, skew 44.1 ps
 
 Run T10 is described in the run record First clock trees, section Own tree.
 
@@ -264,35 +267,35 @@ arrival from the sign-off tool as they are read and need it installed.
    * - ``views/fge_func_ss.sdc``
      - ``func``
      - SS
-     - 235.902 ps
+     - 237.831 ps
      - Clock at 941 ps with ``scan_en`` and ``test_mode`` held at 0, budgets against the SS mean arrival
    * - ``views/fge_func_ff.sdc``
      - ``func``
      - FF
-     - 170.736 ps
+     - 172.149 ps
      - The same against the FF mean arrival
    * - ``views/fge_shift_ss.sdc``
      - ``shift``
      - SS
-     - 232.285 ps
+     - 236.265 ps
      - Clock at 5 ns with ``scan_en`` and ``test_mode`` held at 1, budgets against the SS mean arrival
    * - ``views/fge_shift_ff.sdc``
      - ``shift``
      - FF
-     - 169.038 ps
+     - 171.664 ps
      - The same against the FF mean arrival
 
 Each file contains the propagated clock, its uncertainty, the case analysis of its mode, the derates, the
 drivers and loads above, and the port delays, all against the clock edge at the ``clk`` pin. A budget that
 counts from the mean arrival has the arrival added to its input delay and taken from its output delay. In
-``fge_func_ss.sdc`` the 425 ps sample input budget therefore reads 660.902 ps, and the 0 ps minimum output
-delay reads -235.902 ps. The records budgets count from the clock pin and are unchanged. The first line of
-each file names the database that it was written from, and a comment above the budgets gives its mean
-arrival. The arrivals in the table come from views written from a rebuild of the REL1 layout, whose abstract
-and models equal the committed ones.
+``fge_func_ss.sdc`` the 425 ps sample input budget therefore reads 662.831 ps, and the 0 ps minimum output
+delay reads -237.831 ps. The records budgets count from the clock pin and are unchanged. The first line of
+each file names the database that it was written from, the second the run whose views ``make update-views``
+took into ``views``, and a comment above the budgets gives its mean arrival. The arrivals in the table come
+from the views of run R7, the whole flow of commit e8484cc (release 1.1's layout; run record Release 1.1 build).
 
 Use the SS files for setup and the FF files for hold, each with the netlist and SPEF of its own corner. The
-mean is 65.2 ps lower at FF than at SS, so a file gives wrong budgets at the other corner. A reference
+mean is 65.7 ps lower at FF than at SS, so a file gives wrong budgets at the other corner. A reference
 pin could serve both corners only if a port register lay within 1 ps of the mean at both, and none does.
 
 The mean arrival is the average over the flop clock pins of the arrival midway between the early and late
@@ -414,9 +417,10 @@ with ideal supplies there, which is 21 mV on VDD and 21 mV on VSS.
 
 The 3% covers the block's own grid alone. In the SoC the drop of the SoC grid down to the block's M9 straps
 adds to it, so the SoC's supply budget must leave room for both. The SoC's share is the SoC's to set, and it
-is not part of this block's sign-off. On the routed block (release sign-off W7 on REL1) the workload takes
-82.2 mW at TT, and the drop is 1.18% on VDD and 1.51% on VSS, the latter worst at the supply terminals of the
-queue macro Q2.
+is not part of this block's sign-off. On the routed block of release 1.0 (release sign-off W7 on REL1) the
+workload takes 82.2 mW at TT, and the drop is 1.18% on VDD and 1.51% on VSS, the latter worst at the supply
+terminals of the queue macro Q2. On the build of release 1.1 (record run W10 on R7) they are 82.0 mW, 1.22%
+and 1.51%.
 
 Macros
 ======
@@ -630,8 +634,12 @@ Known limits
 
 * Release 1.0 is commit 96391b6, built by run REL1, a whole rebuild of the flow from a clean clone, with its
   release sign-off W7 (SIGNOFF PASS). The repository carries no tags, so the README names each release by
-  its commit. REL1 reproduced the layout of run R5, from which the committed views were
-  taken, and W7's check of rebuilt views found them equal to REL1's.
+  its commit. REL1 reproduced the layout of run R5, and W7's check of rebuilt views found 1.0's committed
+  views equal to REL1's.
+* The committed views are now those of build R7 (release 1.1's flow), whose record run W10 passed sign-off.
+  Release 1.1's own release run has not yet been made; until it passes, 1.0's views at 96391b6 are the
+  released ones. The abstract and the pins are the same in both; the models and the hand-off SDCs differ by
+  the new clock tree (mean arrival 237.8 ps at SS against 235.9 ps).
 * The macro places in section Macros come from the placed database; they are fixed from the floorplan on.
 * The FF model's output tables are lowered to the early clock-to-output, so setup through the outputs at FF
   is optimistic (section Hand-off views). Use the SS model for setup.

@@ -450,6 +450,26 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 1 (V1.S.2)
      - 121,523
      - SIGNOFF FAIL, 21 passed; drc, and goals without the bench; 81.985 mW
+   * - R7
+     - clean clone of 686e50b, brought to e8484cc before detailed routing; 8 threads
+     - final database and views
+     - +2.2 (ECO stage's extraction)
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0 (router)
+     - 121,786
+     - V1 obstructions over cell cuts; 1,458 hold buffers (199 on scan links); global route 33.5 min
+   * - W10
+     - R7, views of 61673f1
+     - whole sign-off, ``--record``
+     - +2.2
+     - 0
+     - +1.2 (FF)
+     -
+     - 0
+     - 121,786
+     - SIGNOFF PASS, 28 passed; 81.987 mW; writes runs/signoff.csv
 
 Records:
 
@@ -476,3 +496,5 @@ Records:
   measured against.
 - ``tree_order_scan.rst``: T12, R6 and W9, the scan chains in the order of the clock tree, and the first
   whole flow and sign-off of release 1.1's work.
+- ``release_1_1.rst``: R7 and W10, the build of release 1.1 with the route stage's V1 fix, its views and its
+  record run.

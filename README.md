@@ -18,83 +18,84 @@ overlap-add macros in the south-east corner and the region queue in the north-ea
 
 Release 1.0 is **signed off at its targets**. It is commit 96391b6, which its release run REL1 built from a
 clean clone (`make final`, then the views), and its sign-off W7, `signoff run signoff/fge.toml --release`,
-ended in **SIGNOFF PASS** with 30 checks (runs/release.rst). Release 1.1, which stitches the scan chains in
-the order of the clock tree and sets the hold margins from measured drift, is in progress and not yet signed
-off (section Release 1.1 below). The flow on main is 1.1's, so until 1.1 is released, build release 1.0 from
-its commit.
+ended in **SIGNOFF PASS** with 30 checks (runs/release.rst). It stays the release until 1.1's release run
+has passed.
+
+Release 1.1 stitches the scan chains in the order of the clock tree and sets the hold margins from measured
+drift. Its build R7, the whole flow of e8484cc on 8 threads from a clean clone, and the record run W10 on it,
+`signoff run signoff/fge.toml --record`, ended in **SIGNOFF PASS** with 28 checks (runs/release_1_1.rst).
+The views, the integration notes and `runs/signoff.csv` are R7's and W10's. The release run of 1.1, `make
+signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder, has **not yet been made**, so
+1.1 is not released. The flow on main is 1.1's: to build release 1.0, check out its commit.
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | 96391b6 | REL1 (flow), W7 (`--release`) | SIGNOFF PASS, 30 checks |
-| 1.1 | not made | | |
+| 1.1 | not made | build R7 and record run W10 made, release run not made | W10: SIGNOFF PASS, 28 checks (record run) |
 
-The table of targets holds release 1.0's figures, from W7 and REL1.
+The 1.0 column holds release 1.0's figures, from W7 and REL1 on 96391b6. The 1.1 column holds those of the
+build R7 (flow of e8484cc) and its record run W10 (views of 61673f1); the release run will replace them.
 
-| Target (specification) | Measured | Run, commit |
-|---|---|---|
-| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup +7.2 ps at SS, hold +3.7 ps at FF (+23.0 ps at SS), met in both modes at every corner | W7 on REL1, 96391b6 |
-| Scan shift at 200 MHz | setup +2,753 ps at SS; hold +3.7 ps at FF | W7 on REL1, 96391b6 |
-| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W7 |
-| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 128,924 routed | S4, REL1 |
-| `LANES` within 4 to 8, nearest the planned size | 4 (122,189 cells at 6) | S2, S3 |
-| SLVT at most 32% of cells | 2.48% of 128,924 routed cells | REL1 (`make final-checks`) |
-| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 57.8% routed | P6, REL1 |
-| Pins: samples west, denoised east, records north | held by the floorplan check | P6 |
-| Insertion delay at most 350 ps, skew at most 80 ps at every sink | 208.6 to 254.6 ps, skew 46.0 ps (own clock report on W7's SS parasitics) | REL1, W7 |
-| Port registers near the mean clock arrival, clock slew | within 11.2 ps of the mean (own report); clock pin slew at most 52.6 ps at SS; sign-off's clocks check passes | REL1, W7 |
-| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 1.18%, VSS 1.51% (met) | W7 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | W7 |
-| Routing, DRC, LVS | no router marker, open or short; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | W7 |
-| Slew, capacitance, fanout | worst slew 289.2 ps at SS and 282.1 ps at FF against 320 ps; capacitance 20.5 fF against 23.04 fF (met) | W7 |
-| Equivalence, RTL match, gate-level runs, structure | pass | W7 |
-| Power on the sustained workload | 82.2 mW at TT (the SRAM figures are estimates) | W7 |
-| Coverage 90% of lines and branches | pass | W7 |
-| Mutants 26 of 30 and 14 of 20 | pass, 2 survivors listed | W7 |
-| No control output unknown after reset | four-state check passes on the synthesized netlist | REL1 (`make final-checks`) |
+| Target (specification) | 1.0: measured | Run | 1.1: measured | Run |
+|---|---|---|---|---|
+| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup +7.2 ps at SS, hold +3.7 ps at FF (+23.0 ps at SS), met in both modes at every corner | W7 | setup +2.2 ps at SS, hold +1.2 ps at FF (+5.8 ps at SS), met in both modes at every corner | W10 |
+| Scan shift at 200 MHz | setup +2,753 ps at SS; hold +3.7 ps at FF | W7 | setup +2,719 ps at SS; hold +1.2 ps at FF | W10 |
+| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W7 | 16,384 samples, 0 stalls | W10 |
+| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 128,924 routed | S4, REL1 | 115,748 after synthesis, 121,786 routed | R7 |
+| `LANES` within 4 to 8, nearest the planned size | 4 (122,189 cells at 6) | S2, S3 | 4 | |
+| SLVT at most 32% of cells | 2.48% of 128,924 routed cells | REL1 | 2.63% of 121,786 | R7 |
+| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 57.8% routed | P6, REL1 | the same outline, 54.0% starting, 56.5% routed | R7 |
+| Pins: samples west, denoised east, records north | held by the floorplan check | P6 | unchanged pins (same LEF) | R7 |
+| Insertion delay at most 350 ps, skew at most 80 ps at every sink | 208.6 to 254.6 ps, skew 46.0 ps (own clock report on W7's SS parasitics) | REL1, W7 | 211.7 to 255.7 ps, skew 44.1 ps (on W10's) | R7, W10 |
+| Port registers near the mean clock arrival, clock slew | within 11.2 ps of the mean (own report); clock pin slew at most 52.6 ps at SS; sign-off's clocks check passes | REL1, W7 | within 23.9 ps of the mean at SS (sign-off, cap 47.05 ps); clock pin slew 38.9 ps at TT | W10 |
+| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 1.18%, VSS 1.51% (met) | W7 | VDD 1.22%, VSS 1.51% | W10 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | W7 | the same | W10 |
+| Routing, DRC, LVS | no router marker, open or short; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | W7 | the same | W10 |
+| Slew, capacitance, fanout | worst slew 289.2 ps at SS and 282.1 ps at FF against 320 ps; capacitance 20.5 fF against 23.04 fF (met) | W7 | worst slew 306.8 ps at SS and 316.4 ps at FF; capacitance 19.34 fF | W10 |
+| Equivalence, RTL match, gate-level runs, structure | pass | W7 | pass, RTL unchanged | W10 |
+| Power on the sustained workload | 82.2 mW at TT (the SRAM figures are estimates) | W7 | 81.99 mW at TT | W10 |
+| Coverage 90% of lines and branches | pass | W7 | pass | W10 |
+| Mutants 26 of 30 and 14 of 20 | pass, 2 survivors listed | W7 | pass, the same 2 survivors | W10 |
+| No control output unknown after reset | four-state check passes on the synthesized netlist | REL1 | passes | R7 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), each with its commit. `runs/signoff.csv` holds the
-figures of W6 (`--record`), which W7 compared with its own and found equal; runs/fifth_pass.rst holds the
-record of R5 and W6, and runs/release.rst that of REL1 and W7.
+figures of W10 (`--record`, on R7); runs/release.rst holds the record of REL1 and W7, and
+runs/release_1_1.rst that of R7 and W10.
 
 ## Release 1.1
 
 Release 1.1 takes out the hold buffers that the scan chains of 1.0 needed, with their area and power, and
-keeps every target of 1.0. The RTL is 1.0's. The global placement stage now plans the clock tree and stitches
-the chains in its order (runs/tree_order_scan.rst), and the hold margins come from the drift that the
-baseline run BL1 measured on the 1.0 layout (runs/baseline.rst). Run R6 is the whole flow of commit 78c398c
-from synthesis, in a build folder of its own, on 6 threads in place of 8, so an 8-thread build of that commit
-can differ from it in detail. W9 is its sign-off without the record, rebuilt, bench, coverage and mutants
-checks. The tree stage's link report and its box procedure changed after R6, and that stage, run again on
-R6's placement, gave the same tree. The hold buffers below are those of the repairs after the tree and on
-the global routes.
+keeps every target of 1.0. The RTL is 1.0's. The global placement stage plans the clock tree and stitches
+the chains in its order (runs/tree_order_scan.rst), the hold margins come from the drift that the baseline
+run BL1 measured on the 1.0 layout (8 ps after the tree, 10 ps on the global routes; runs/baseline.rst), and
+the detailed route keeps its V1 cuts 23 nm from the cuts inside the cells, which the deck asks and the
+router's technology file does not (runs/release_1_1.rst). The scan pins did not move, so the LEF and the pin
+table are 1.0's; the Liberty models and the hand-off SDCs follow the new tree.
 
-| Figure | 1.0 (REL1, BL1) | 1.1 work (R6, W9) |
+| Figure | 1.0 (REL1, BL1) | 1.1 (R7, W10) |
 |---|---|---|
 | Scan links that part above a leaf buffer | 13,557 | 2,188 |
 | Scan links under 5 ps of hold after the tree | 3,327 | 47 |
 | Hold buffers after the tree, on scan links | 4,236, 3,550 | 997, 109 |
-| Hold buffers on the global routes, on scan links | 4,361, 3,692 | 198, 18 |
-| Hold buffers in all, on scan links (targets 4,298 and 724) | 8,597, 7,242 | 1,195, 127 |
-| Global-route stage (with its repair) | 86.5 min on 8 threads (REL1 itself: 109.9) | 42.8 min on 6 threads |
-| Setup at SS, hold at FF (sign-off) | +7.2 ps, +3.7 ps | +3.2 ps, +1.2 ps |
-| Insertion delay, skew (own report, sign-off's SS extraction) | 208.6 to 254.6 ps, 46.0 ps | 211.0 to 254.8 ps, 43.8 ps |
-| Routed cells, cell area, wire length | 128,924, 17,757 um², 732,310 um | 121,523, 17,217 um², 747,380 um |
-| Power at TT on the sustained workload (hold buffers) | 82.153 mW (0.108 mW) | 81.985 mW (0.026 mW) |
+| Hold buffers on the global routes, on scan links | 4,361, 3,692 | 461, 90 |
+| Hold buffers in all, on scan links (targets at most 4,298 and 724) | 8,597, 7,242 | 1,458, 199 |
+| Global-route stage (with its repair), 8 threads | 109.9 min in REL1 (86.5 in BL1's rebuild) | 33.5 min |
+| Routed cells, cell area, wire length | 128,924, 17,757 um², 732,310 um | 121,786, 17,237 um², 747,689 um |
+| Power at TT on the sustained workload (hold buffers) | 82.153 mW (0.108 mW) | 81.987 mW (0.028 mW) |
 
-The cells fell by 7,401 and the cell area by 540 um², but the wire length rose by 15,070 um (2.1%): links
-that follow the tree are longer than those of the location strips, and the chains in the northern tiles
-reach their pins on the south edge over up to 170 um. The power fell by only 0.168 mW, because the macros
-draw three quarters of it and the hold buffers drew 0.108 mW in 1.0.
+The link figures are those of R7's tree stage. The cells fell by 7,138 and the cell area by 520
+um² (2.9%), but the wire length rose by 15,379 um (2.1%): links that follow the tree are longer than those of
+the location strips, and the chains in the northern tiles reach their pins on the south edge over up to 170
+um. The power fell by only 0.166 mW, because the macros draw three quarters of it and the hold buffers drew
+0.108 mW in 1.0. Setup at SS (+2.2 ps) and hold at FF (+1.2 ps) are closer to zero than in 1.0 (+7.2 and
++3.7 ps), and the worst slew at FF is 3.6 ps under its cap, against 37.9 ps in 1.0.
 
-W9 ended in SIGNOFF FAIL with 21 checks passed, among them slack, clocks, electrical, IR, power, LVS,
-equivalence, RTL match and the gate-level runs. Its goals check could not read the bench's throughput
-figures, because the bench was left out of the run. DRC found one V1 corner-to-corner spacing fault (rule
-V1.S.2, at 45.74, 47.15 um, on a clock gate's pins), which the router had not reported. That is a sign-off miss, so R6 cannot be the 1.1
-release, and the layout of the next whole run must be clean of it. Since R6 the hold margin on the global
-routes has risen from 8 to 10 ps (commit 05bbffe), so no run has yet been made of the flow as it stands on
-main. Still to do for 1.1: a whole flow of main on 8 threads, clean of that fault, then views, pin table and
-integration notes renewed from it, the record run, and the release run from a clean clone (design review,
-finding P4).
+Run R6, the flow of 78c398c on 6 threads, gave the same layout up to the global-route repair and failed
+sign-off (W9) on one DRC marker, V1.S.2, a router cut 20.6 nm from a cut inside a clock gate; commit e8484cc
+fixed its cause in the route stage, and R7 has no such pair anywhere on the die (`scripts/probes/v1_pairs.py`).
+
+Still to do for 1.1: the release run from a clean clone of the commit that carries W10's record (design
+review, finding P4), and its figures in place of R7's and W10's in the table above.
 
 ## Known limits
 
@@ -112,10 +113,16 @@ finding P4).
   in `tests/formal` covers it, and a bench run would take about 760 s), and the top bit of the fitter's update
   counter decrement, which no input sets at four lanes (design review, finding M1).
 - The detailed router of this OpenROAD routes every net again when cells are added after routing, so the
-  ECO stage only swaps threshold flavours (runs/eco.rst); in R5 and REL1 it found nothing to swap.
+  ECO stage only swaps threshold flavours (runs/eco.rst); in R5 and REL1 it found nothing to swap, in R7 one
+  buffer for slew.
 - In release 1.0 the scan chains are stitched by location before the clock tree exists, so most links join
   flops on different leaves, and 7,242 hold buffers sit on scan links (runs/baseline.rst). Release 1.1
   stitches them in the order of the tree.
+- Sign-off's DRC runs its deck on 83 of the die's 414 windows, drawn by its seed, so a fault outside them
+  goes unseen (R6's V1.S.2 marker lay inside one). For the V1 corner rule alone, `scripts/probes/v1_pairs.py`
+  reads the whole GDS: R7 has no router cut within 23 nm of a cell cut.
+- 1.1's margins are thinner than 1.0's: setup +2.2 ps at SS, hold +1.2 ps at FF (the path from
+  `scan_in[14]`), and the worst slew at FF 3.6 ps under its cap on a clock gate's scan-enable pin (W10).
 - Icarus cannot read the RTL, so the four-state check runs on the synthesized netlist only.
 - The reference model predicts queue admission and record timing with a clock estimate. Cases keep 512
   clocks of margin around each race, and record fields that still depend on timing are masked in the
