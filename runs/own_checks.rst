@@ -202,3 +202,17 @@ arrival that a fresh session measured at its corner (func 235.902 ps at SS and 1
 
 The flow's own ``flow/fge_func.sdc`` given as a hand-off file failed on its ``source`` line, and a copy with
 a misspelled port failed on the warning that reading it gave.
+
+On R7's views (run record Release 1.1 build) all four files passed again, within 0.001 ps of the means that
+flat timing measured (func 237.831 ps at SS and 172.149 ps at FF, shift 236.265 ps and 171.664 ps).
+
+Run name of the committed views
+-------------------------------
+
+``make update-views`` writes the run that built the views into the header of each committed hand-off SDC.
+Run without ``VIEWS_RUN`` it stopped before copying anything, exit 2::
+
+   update-views: name the run that built the views, VIEWS_RUN=...
+
+With ``VIEWS_RUN=R7`` on R7's build it copied the views and wrote
+``# Taken into views/ by make update-views from run R7 (runs/index.rst)`` as the second line of each file.

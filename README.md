@@ -144,7 +144,7 @@ and is never committed.
 | `make signoff` | The whole flow from a clean checkout to the routed GDS (`build/fge/final.gds`), then `signoff run signoff/fge.toml` |
 | `make final` | The flow alone: synthesis, floorplan, scan, placement, clock tree, post-tree repair, global and detailed route, fill, flavour-swap ECO, final database and GDS |
 | `make eco` | The flavour-swap ECO on the filled database (`build/fge/11_eco.odb`), from which `make final` writes the final database |
-| `make views`, `make check-views`, `make update-views` | The hand-off views of the final layout, their read-back against the GDS and flat timing, and their copy into `views/` |
+| `make views`, `make check-views`, `make update-views VIEWS_RUN=name` | The hand-off views of the final layout, their read-back against the GDS and flat timing, and their copy into `views/` under the name of the run that built them |
 | `make clock-report`, `make utilization`, `make checks` | The project's own checks: insertion and skew by sink group, utilization, four-state reset check, scan shift, SLVT share |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
