@@ -86,3 +86,7 @@ ended ``ci: 6 passed, 0 failed`` in 16 minutes, the mutant runs taking 619 s of 
 
 C8 repeated it on commit 337074b, which adds the 10 ps margin on the global routes and the records, in the
 same way with no other run beside it. It ended ``ci: 6 passed, 0 failed`` in 14 minutes.
+
+C9 repeated it on commit d08d761, which adds the route stage's V1 obstructions, R7's views and W10's record,
+from a clean clone under ``env -i`` with HOME empty and TERM unset and no other run beside it. It ended
+``ci: 6 passed, 0 failed`` in 18 minutes.

@@ -339,6 +339,16 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      - 115,748
      - 6 passed in 14 minutes
+   * - C9
+     - d08d761, clean clone, ``env -i``
+     - CI: function checks, global placement, early sign-off, own checks
+     -
+     -
+     -
+     -
+     -
+     - 115,748
+     - 6 passed in 18 minutes
    * - E5
      - 0fba6ed (try 1) and 772cf20 (try 2), on R4
      - ECO by threshold flavour, no routing
@@ -479,7 +489,7 @@ Records:
 - ``mutants.rst``: B1, the surviving mutants and the tests that now catch them.
 - ``reset_check.rst``: the four-state reset check and the reset of the denoised sideband.
 - ``clock_tree.rst``: T1 to T3, the first clock trees and why they miss the caps.
-- ``ci_rehearsal.rst``: C1 to C8, the whole CI from a clean clone, and the function figures it gave.
+- ``ci_rehearsal.rst``: C1 to C9, the whole CI from a clean clone, and the function figures it gave.
 - ``own_checks.rst``: the project's own checks, each on a bad input and on a good one.
 - ``first_full_pass.rst``: S4, P5, R1 and W1, the first routed layout and its whole sign-off run.
 - ``second_pass.rst``: P6, T11, R2 and W2, the routed H-tree with the buffered scan enable and its whole
