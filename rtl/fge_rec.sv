@@ -100,6 +100,7 @@ module fge_rec (
   logic [1:0]  snapshot_delay;
   logic [15:0] snapshot_frame;
   logic        snapshot;
+  logic        snapshot_pending;
 
   // Read-back queue
   logic                  readback_empty;
@@ -150,6 +151,11 @@ module fge_rec (
 
   assign snapshot = snapshot_delay[1];
 
+  // A frame end's status snapshot is queued (or dropped) two clocks after the
+  // frame end, and its histogram and totals can be ready before that. Until
+  // then only a read-back, which ranks above STATUS, may be chosen.
+  assign snapshot_pending = frame_end || snapshot_delay != 2'd0;
+
   // Queue read-back commands, dropping those that find the queue full
   assign readback_push = readback_valid && !readback_full;
   assign readback_pop = load && beat_last && record_type == TypeReadback;
@@ -198,6 +204,8 @@ module fge_rec (
         record_type <= TypeReadback;
       end else if (!status_empty) begin
         record_type <= TypeStatus;
+      end else if (snapshot_pending) begin
+        record_type <= TypeIdle;
       end else if (histogram_ready && !histogram_release) begin
         record_type <= TypeHistogram;
       end else if (totals_ready) begin
