@@ -61,7 +61,8 @@
       "+test=reset",
       "+test=short_planes",
       "+test=input_pauses",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=record_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -707,6 +707,31 @@ def saturation_check(prediction):
     return figures
 
 
+def case_record_order():
+    rng = np.random.default_rng(1212)
+    stimulus = Stimulus()
+    stimulus.config([(0x00, 16), (0x01, 1)])
+    flat_frame = noise_plane(rng, 16, 256, 600, 3.0, 590, 610)
+    textured_frame = texture_plane(rng, 16, 256, amplitude=200)
+    for luma in (flat_frame, textured_frame, flat_frame.copy()):
+        blue = texture_plane(rng, 8, 128, amplitude=120)
+        red = texture_plane(rng, 8, 128, amplitude=120)
+        stimulus.frame([(luma, blue, red)])
+    stimulus.notes.append('Three frames of one stripe, height 16, with every other register at its reset value '
+                          'and rec_tready high throughout. Frames 0 and 2 have a noisy flat luma plane, frame 1 '
+                          'is textured and fits no region, so its all-zero TOTALS is ready at its frame end. The '
+                          'bench checks that each frame\'s STATUS arrives before its HISTOGRAM and TOTALS.')
+
+    def check(prediction):
+        fitted = [len([region for region in prediction.nominal.fitted if region.frame.number == number])
+                  for number in range(3)]
+        assert fitted[0] > 0 and fitted[2] > 0, 'frames 0 and 2 fit regions'
+        assert fitted[1] == 0, 'frame 1 fits no region'
+        assert not prediction.nominal.status_dropped, 'no status record dropped'
+        return [f'regions fitted in frames 0 to 2: {fitted}']
+    return stimulus, check
+
+
 CASES = {
     'workload': case_workload,
     'config': case_config,
@@ -719,6 +744,7 @@ CASES = {
     'short_planes': case_short_planes,
     'input_pauses': case_input_pauses,
     'saturation': case_saturation,
+    'record_order': case_record_order,
 }
 
 

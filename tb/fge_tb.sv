@@ -190,6 +190,9 @@ module fge_tb;
   int unsigned rec_index [1:4] = '{0, 0, 0, 0};
   int unsigned rec_records [1:4] = '{0, 0, 0, 0};
   bit          totals_reported = 1'b0;
+  bit          order_strict = 1'b0;
+  bit          status_sent [int];
+  bit          followers_sent [int];
 
   // Report an error
   function automatic void fail(string text);
@@ -687,6 +690,21 @@ module fge_tb;
       $display("INFO region_period_at_most %0d", (slot - commit_slot) / regions);
   endfunction
 
+  // Check a frame's STATUS against its HISTOGRAM and TOTALS
+  // The three become ready at the same frame end or later, and STATUS ranks above both, so a frame's STATUS
+  // never follows them. A STATUS dropped by a full queue never comes at all, which only the strict runs forbid.
+  function automatic void check_order(int unsigned kind, int unsigned frame);
+    if (kind == 1) begin
+      if (followers_sent.exists(frame))
+        fail($sformatf("STATUS of frame %0d after its HISTOGRAM or TOTALS", frame));
+      status_sent[frame] = 1'b1;
+    end else if (kind == 2 || kind == 3) begin
+      if (order_strict && !status_sent.exists(frame))
+        fail($sformatf("%s of frame %0d before its STATUS", record_name(kind), frame));
+      followers_sent[frame] = 1'b1;
+    end
+  endfunction
+
   // Check one record beat
   function automatic void check_record();
     logic [135:0] wanted;
@@ -704,6 +722,7 @@ module fge_tb;
         fail($sformatf("record with unknown type %0d", record_kind));
       else if (rec_tdata[47:40] != record_kind)
         fail($sformatf("%s header carries type %0d", record_name(record_kind), rec_tdata[47:40]));
+      check_order(record_kind, record_frame);
     end else if (rec_tuser != record_kind) begin
       fail($sformatf("rec_tuser changed from %0d to %0d in beat %0d of a record", record_kind, rec_tuser, record_beat));
     end
@@ -797,6 +816,10 @@ module fge_tb;
       $display("NOTE %s record cut by reset after %0d beats", record_name(record_kind), record_beat);
       record_open = 1'b0;
     end
+    if (design_in_reset) begin
+      status_sent.delete();
+      followers_sent.delete();
+    end
     if (design_in_reset)
       dn_plane_beats = 0;
 
@@ -878,7 +901,7 @@ module fge_tb;
     void'($value$plusargs("watchdog=%d", watchdog_limit));
     case (test_name)
       "workload", "config", "planes", "dn_backpressure", "rec_backpressure", "queue_full", "edges", "reset",
-      "short_planes", "input_pauses", "saturation": ;
+      "short_planes", "input_pauses", "saturation", "record_order": ;
       default: begin
         stop_run({"unknown test ", test_name});
         return;
@@ -887,6 +910,7 @@ module fge_tb;
     is_workload = (test_name == "workload");
     dn_pattern_on = (test_name == "dn_backpressure");
     rec_pattern_on = (test_name == "rec_backpressure");
+    order_strict = (test_name == "record_order");
     if (dn_pattern_on)
       random_state = 32'h6b8b_4567;
     if (rec_pattern_on)
