@@ -155,6 +155,19 @@ of the named runs, which are listed with their commits in the run records.
      - Mutant run of sign-off (the decrement's top bit is the one survivor of the control draw). The bench's
        assertion ``!group_done || !update_running`` checks the last step of the proof in every run.
      - Fixed in the RTL (commit 537dc90). The remaining survivor changes no output, by the invariant above.
+   * - F1
+     - Medium
+     - With the records port idle at a frame end, the frame's HISTOGRAM, or the all-zero TOTALS of a frame
+       with no fitted region, was chosen before its STATUS. The status snapshot is queued two clocks after
+       the frame end so that it counts a histogram dropped at that frame end, and the histogram's shadow bank
+       is ready one clock after it. A host that reads STATUS to learn whether the HISTOGRAM was dropped could
+       not rely on the order.
+     - While the frame end or its snapshot delay is pending, the sequencer chooses nothing below READBACK, so
+       the snapshot is queued, or dropped by a full queue, before any lower record can be chosen (the
+       interface specification, section Order).
+     - Every bench run fails on a frame's STATUS after its HISTOGRAM or TOTALS; run ``record_order`` also
+       fails on a HISTOGRAM or TOTALS before its frame's STATUS
+     - Fixed in the RTL (commit 15d6849). Before the fix all 12 runs failed the order check, after it all pass.
 
 Review of the release 1.1 plan
 ==============================

@@ -250,7 +250,7 @@ Within a plane, ``smp_tready`` stays high and the block accepts one beat per clo
 is not frozen by ``dn_tready``. When ``dn_tready`` is low the block stops its pipeline once its output FIFO
 reaches its threshold. It keeps accepting input into released line-buffer space and drops ``smp_tready`` only
 when that space is used up. With ``dn_tready`` held high, ``smp_tready`` never falls between the first and the
-second to last beat of a plane.
+second to last beat of a plane whose first beat was taken after the plane before it had drained.
 
 The last beat of a plane is an exception, because ``smp_tready`` is driven from a register and the block must
 not take a beat of the next plane. Once the second to last beat has been taken, ``smp_tready`` is low in every
@@ -260,7 +260,9 @@ see the last beat wait one clock.
 
 After the last beat of a plane, ``smp_tready`` is low until the plane has drained, which means that its last
 band has been read and all its output samples have been handed to the output FIFO. Configuration beats are
-held off during a drain as well. With ``dn_tready`` held high, the drain takes at most:
+held off during a drain as well. After the offending beat of a stream error, ``smp_tready`` is still high for
+one clock. A beat taken in that clock is held and processed after the drain, in beat order. With ``dn_tready``
+held high, the drain takes at most:
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +312,8 @@ Each of these conditions ends the open plane early and also ends the frame:
      - Is discarded
 
 After an error, sample beats are discarded until a frame start. For error (b) that frame start is the
-offending beat itself. A frame-start beat whose plane code is not Y starts a frame, which then ends at once by
-error (c) with an empty plane.
+offending beat itself. A frame-start beat whose plane code is not Y starts a frame, which then ends by error
+(c) with an empty plane.
 
 The plane is closed at its last complete band by this rule. Let n be the number of complete lines received.
 Band b, whose last line is 4b+7, counts as started once column 7 of line 4b+7 has been received. If the plane
@@ -322,7 +324,8 @@ at band B, the last complete band, and its output covers rows 0 to 4B+7 exactly 
 with no complete band.
 
 Every error counts one short plane in the status counters. The ended frame gets its frame end, status record,
-histogram and totals as usual, after the closed plane has drained, or at once if nothing remains to drain.
+histogram and totals as usual, after the closed plane has drained, or after a drain of at most 64 clocks if
+nothing remains to drain.
 
 Registers
 =========
@@ -412,8 +415,8 @@ Read-back
 A READ command queues a read-back request that holds the named register's shadow and active values and the
 frame number, all as they are when the command is accepted. Commands and writes are processed in beat order,
 so a read after a write in the same packet returns the new shadow value. The active value changes only at a
-frame start. The read-back queue holds 4 requests, and a request leaves it when its record has been sent. A
-command that finds the queue full is dropped and counted in the status counters.
+frame start. The read-back queue holds 4 requests, and a request leaves it when the last beat of its record is
+offered. A command that finds the queue full is dropped and counted in the status counters.
 
 Sample arithmetic
 =================
@@ -537,8 +540,8 @@ Every residual of a flat region, all 256 of them, updates bin = output value >> 
 Back-to-back updates of one bin are exact, so every update counts.
 
 At a frame end the bins are copied to the shadow bank and cleared in the same clock. If the shadow bank still
-holds a record whose last beat has not been sent, the bins are not copied, the dropped-histogram counter steps
-by 1 and the bins are cleared anyway. That frame then has no histogram record.
+holds a record whose last beat has not been offered, the bins are not copied, the dropped-histogram counter
+steps by 1 and the bins are cleared anyway. That frame then has no histogram record.
 
 Queue
 -----
@@ -645,35 +648,42 @@ When records are sent
      - Ready
      - Frame number and content
    * - STATUS
-     - At each frame end
+     - At each frame end, 1 clock after ``smp_tready`` rises at the end of the frame's last drain (in the
+       clock of that rise for a frame ended by error (b))
      - The ended frame. The counters as they stand after the frame end, including a histogram dropped at that
        frame end. They count since reset and wrap at 16 bits.
    * - HISTOGRAM
-     - At a frame end whose bins were copied
+     - At a frame end whose bins were copied, in the same clock as the frame's STATUS
      - The frame whose bins were copied
    * - TOTALS
      - Once the frame has ended and no slot of the frame remains queued or being fitted
      - The frame. A frame with no fitted region sends all-zero totals after its frame end.
    * - READBACK
-     - When the command is accepted
+     - 3 clocks after the command is accepted
      - The frame counter at that moment (the last frame started, 0 before any frame)
 
-Status snapshots wait in a queue of four, which counts the record being sent. A frame end that finds four
-snapshots waiting makes no status record. The counters are cumulative, so the next status record still
-includes its events.
+Clocks are counted in rising edges. With the records port idle, the header of a record is offered 2 clocks
+after the record becomes ready. A READ command meets the read-back queue in the clock in which its request
+would become ready, and it is dropped if four requests are waiting then. A request whose last beat is first
+offered in that clock still counts.
 
-A frame ends when its last output sample has been handed to the output FIFO, or at once for a frame ended by
-an error with nothing left to drain. Records of a frame can therefore leave before the last denoised samples
-of that frame.
+Status snapshots wait in a queue of four, which counts the record whose last beat has not been offered. A
+frame end that finds four snapshots waiting makes no status record. The counters are cumulative, so the next
+status record still includes its events.
+
+A frame ends when its last output sample has been handed to the output FIFO. For a frame ended by an error
+with nothing left to drain, it ends after a drain of at most 64 clocks. Records of a frame can therefore leave
+before the last denoised samples of that frame.
 
 Order
 -----
 
-When several records are ready at a record boundary, the next one is chosen by fixed priority: READBACK,
-STATUS, HISTOGRAM, TOTALS. The order between types is otherwise free. Within one type the records leave in
-the order in which they became ready. Read-backs therefore follow the command order, and status and histogram
-records follow the frame order. Totals leave in frame order too: the all-zero totals of a frame with no
-fitted region wait for those of every earlier frame.
+A record ends, for the place that it holds and for the choice of the next record, in the clock in which its
+last beat is first offered. When several records are ready at a record boundary, the next one is chosen by
+fixed priority: READBACK, STATUS, HISTOGRAM, TOTALS. The order between types is otherwise free. Within one
+type the records leave in the order in which they became ready. Read-backs therefore follow the command order,
+and status and histogram records follow the frame order. Totals leave in frame order too: the all-zero totals
+of a frame with no fitted region wait for those of every earlier frame.
 
 Shared resources
 ================
@@ -722,8 +732,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The copy at a frame end and the residuals of the next frame, the read-out of the shadow bank and the
        next copy
      - No residual of the next frame reaches the bins before the copy, because the input is held until the
-       last plane has drained. A copy never overwrites an unsent shadow bank (the histogram is dropped
-       instead).
+       last plane has drained. A copy never overwrites a shadow bank whose last beat has not been offered
+       (the histogram is dropped instead).
    * - Status counters
      - Events and the frame end
      - The status record of a frame counts every event up to its frame end, including the short plane of
@@ -735,4 +745,5 @@ The table gives the outcome wherever two requests can meet on one address or res
        changes only at a frame start.
    * - Records stream
      - Records that become ready together
-     - Fixed priority READBACK, STATUS, HISTOGRAM, TOTALS at each record boundary
+     - Fixed priority READBACK, STATUS, HISTOGRAM, TOTALS at each record boundary, which is the clock in
+       which the last beat of the record before is first offered

@@ -521,11 +521,12 @@ both must close under this cap.
 Scan
 ====
 
-The design has full scan in 16 chains of about 820 flops (13,100 / 16). The flow swaps every flop for
-``SDFHx1`` after the floorplan and stitches the chains by location after global placement. ``SDFHx1`` has only
-an inverting output, so every chain inverts at each stage, and the scan shift simulation accounts for it.
-While ``scan_en`` is high the clock gates are forced open and the macro enables are off. ``test_mode`` also
-keeps the macros disabled during capture. Shift runs at 200 MHz in the ``shift`` mode.
+The design has full scan in 16 chains. The flow swaps every flop for ``SDFHx1`` after the floorplan. After
+global placement it plans the clock tree and stitches the flops in the order of its leaves, in 16 chains of
+near equal length (about 1,210 flops at four lanes). ``SDFHx1`` has only an inverting output, so every chain
+inverts at each stage, and the scan shift simulation accounts for it. While ``scan_en`` is high the clock
+gates are forced open and the macro enables are off. ``test_mode`` also keeps the macros disabled during
+capture. Shift runs at 200 MHz in the ``shift`` mode.
 
 Budgets
 =======
