@@ -12,7 +12,10 @@
 #     round while it stays over;
 #   - an endpoint short of hold at FF, in func or in shift, gets the cells of
 #     its worst hold path one flavour slower, each only if the setup slack at SS
-#     through it stays above a guard.
+#     through it stays above a guard;
+#   - an endpoint short of setup at SS gets the combinational cells of its
+#     worst path one flavour faster, each only if the hold slack at FF through
+#     it stays above a guard.
 
 source flow/common.tcl
 load_stage 10_fill
@@ -27,6 +30,8 @@ set eco_slew_limit 320.0
 set eco_slew_margin 5.0
 set eco_hold_margin 3.0
 set eco_setup_guard 25.0
+set eco_setup_margin 3.0
+set eco_hold_guard 15.0
 set eco_rounds 4
 
 # Extract the routed layout, the same RC for both corners
@@ -115,13 +120,14 @@ proc slew_pins {limit} {
   return [lsort -unique $pins]
 }
 
-# Setup slack at SS through an instance's output pins, in ps
-proc setup_through {inst} {
+# Worst slack through an instance's output pins, in ps: setup (max) at SS or
+# hold (min) at FF
+proc slack_through {inst side corner} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    foreach path_end [find_timing_paths -through $pin -path_delay max -scenes ss -group_path_count 1] {
+    foreach path_end [find_timing_paths -through $pin -path_delay $side -scenes $corner -group_path_count 1] {
       set worst [expr {min($worst, [$path_end slack] * 1e12)}]
     }
   }
@@ -159,6 +165,7 @@ proc path_cells {path_end} {
 
 set slew_swaps 0
 set hold_swaps 0
+set setup_swaps 0
 set swapped [dict create]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set changes 0
@@ -213,10 +220,31 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach name [lsort -unique $cells] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [dict exists $swapped $name]} continue
-    if {[setup_through $inst] < $eco_setup_guard} continue
+    if {[slack_through $inst max ss] < $eco_setup_guard} continue
     if {[swap_flavour $inst -1]} {
       dict set swapped $name hold
       incr hold_swaps
+      incr changes
+    }
+  }
+
+  # Setup in func: the combinational cells of each short path, one flavour
+  # faster. A cell may step again in a later round while its path stays
+  # short, never one that a hold swap slowed. Flops keep their flavour, since
+  # a faster flop also changes its own hold check.
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max [expr {$eco_setup_margin * 1e-12}]] {
+    lappend cells {*}[path_cells $path_end]
+  }
+  foreach name [lsort -unique $cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+    if {[dict exists $swapped $name] && [dict get $swapped $name] ne "setup"} continue
+    if {[slack_through $inst min ff] < $eco_hold_guard} continue
+    if {[swap_flavour $inst 1]} {
+      dict set swapped $name setup
+      incr setup_swaps
       incr changes
     }
   }
@@ -228,7 +256,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 set final_slack [slack_figures]
 set report [open [file join $build_dir 11_eco_report.txt] w]
 puts $report [format "routed         $figure_format" {*}$routed_slack]
-puts $report "flavour swaps  $slew_swaps for slew (faster), $hold_swaps for hold (slower)"
+puts $report "flavour swaps  $slew_swaps for slew (faster), $hold_swaps for hold (slower), $setup_swaps for setup (faster)"
 puts $report [format "after the ECO  $figure_format" {*}$final_slack]
 puts $report "\nSwapped cells"
 foreach name [lsort [dict keys $swapped]] {

@@ -31,8 +31,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # A slew margin of 20%. The routed wire adds more slew than these global
 # routes show: with 10%, a scan enable branch of 72 loads over 40 um reached
 # 333.8 ps at FF against the 320 ps limit, and a flop's QN net of 9 loads
-# 323.5 ps at SS (W4), up to 16% over the figure repaired here
-repair_design -slew_margin 20
+# 323.5 ps at SS (W4), up to 16% over the figure repaired here. Capacitance
+# takes the same margin: a 117 um net from an AOI21x1 to a shrink gain flop
+# read 21.3 fF here and 24.9 fF extracted, against its 23.04 fF limit (R8).
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
