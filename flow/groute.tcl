@@ -52,6 +52,16 @@ set route_hold_margin 10
 set before [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $max_buffer_percent
 
+# Repair the scan inputs again with their minimum input delay 8 ps lower.
+# Their hold paths from the port fell from at least 6.8 ps on these routes
+# to -3.2 ps extracted (R9, scan_in[1] to the first flop of its chain), and
+# their hold buffers are already of the slowest flavour, so the ECO stage
+# cannot slow them further.
+set scan_in_hold_extra 8
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_in_hold_extra}] [get_ports {scan_in[*]}]
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $max_buffer_percent
+read_constraints
+
 # Hold in scan shift again on the global routes. Its repair before routing
 # left the scan_in ports 5.8 ps short at FF in sign-off's shift mode (W2), the
 # only hold misses of that run, since routing changed the port nets after it.
