@@ -10,8 +10,8 @@ per channel. These notes give what you need to place, connect, time, power and t
 their behaviour are defined in the interface specification, and the floorplan and budgets in the design
 specification.
 
-The block is not signed off yet. Its layout, its routed clock figures and its IR drop come from the routed
-run, and every figure below that needs it says so.
+Release 1.2 is signed off by its release run REL2 and sign-off W11, and its views are the committed ones.
+The figures below that rest on the layout name the run that they come from.
 
 Hand-off views
 ==============
@@ -267,32 +267,32 @@ arrival from the sign-off tool as they are read and need it installed.
    * - ``views/fge_func_ss.sdc``
      - ``func``
      - SS
-     - 237.831 ps
+     - 235.973 ps
      - Clock at 941 ps with ``scan_en`` and ``test_mode`` held at 0, budgets against the SS mean arrival
    * - ``views/fge_func_ff.sdc``
      - ``func``
      - FF
-     - 172.149 ps
+     - 170.302 ps
      - The same against the FF mean arrival
    * - ``views/fge_shift_ss.sdc``
      - ``shift``
      - SS
-     - 236.265 ps
+     - 232.518 ps
      - Clock at 5 ns with ``scan_en`` and ``test_mode`` held at 1, budgets against the SS mean arrival
    * - ``views/fge_shift_ff.sdc``
      - ``shift``
      - FF
-     - 171.664 ps
+     - 168.703 ps
      - The same against the FF mean arrival
 
 Each file contains the propagated clock, its uncertainty, the case analysis of its mode, the derates, the
 drivers and loads above, and the port delays, all against the clock edge at the ``clk`` pin. A budget that
 counts from the mean arrival has the arrival added to its input delay and taken from its output delay. In
-``fge_func_ss.sdc`` the 425 ps sample input budget therefore reads 662.831 ps, and the 0 ps minimum output
-delay reads -237.831 ps. The records budgets count from the clock pin and are unchanged. The first line of
+``fge_func_ss.sdc`` the 425 ps sample input budget therefore reads 660.973 ps, and the 0 ps minimum output
+delay reads -235.973 ps. The records budgets count from the clock pin and are unchanged. The first line of
 each file names the database that it was written from, the second the run whose views ``make update-views``
 took into ``views``, and a comment above the budgets gives its mean arrival. The arrivals in the table come
-from the views of run R7, the whole flow of commit e8484cc (release 1.1's layout; run record Release 1.1 build).
+from the views of the release run REL2 (release 1.2's layout; run record Release 1.2).
 
 Use the SS files for setup and the FF files for hold, each with the netlist and SPEF of its own corner. The
 mean is 65.7 ps lower at FF than at SS, so a file gives wrong budgets at the other corner. A reference
@@ -490,10 +490,10 @@ read. The macros have no built-in self-test, and scan does not reach their array
 Scan
 ====
 
-The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Every flop is ``SDFHx1``. The
-flow stitches the chains by location after global placement. The flops are split by x into 16 strips of
-equal count, and each chain runs up the west half of its strip and down the east half, so that it starts and
-ends near its own pair of pins on the south edge. A port buffer sits between each scan pin and its chain.
+The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Every flop is ``SDFHx1``. After
+global placement the flow plans the clock tree and stitches the flops in the order of its leaves, cutting
+that order into 16 chains of near equal length at links whose clock paths part high in the tree. A port
+buffer sits between each scan pin and its chain.
 
 .. list-table::
    :header-rows: 1
@@ -507,43 +507,43 @@ ends near its own pair of pins on the south edge. A port buffer sits between eac
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,212
+     - 1,208
      - Same value
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,213
+     - 1,205
      - Inverted
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,212
-     - Same value
+     - 1,217
+     - Inverted
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,213
+     - 1,211
      - Inverted
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,213
-     - Inverted
+     - 1,212
+     - Same value
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,212
-     - Same value
+     - 1,225
+     - Inverted
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,213
+     - 1,201
      - Inverted
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,213
-     - Inverted
+     - 1,222
+     - Same value
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
@@ -552,7 +552,7 @@ ends near its own pair of pins on the south edge. A port buffer sits between eac
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 1,213
+     - 1,215
      - Inverted
    * - 10
      - ``scan_in[10]``
@@ -562,33 +562,32 @@ ends near its own pair of pins on the south edge. A port buffer sits between eac
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 1,213
+     - 1,211
      - Inverted
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 1,213
-     - Inverted
+     - 1,226
+     - Same value
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 1,212
+     - 1,202
      - Same value
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 1,213
+     - 1,209
      - Inverted
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 1,213
-     - Inverted
+     - 1,214
+     - Same value
 
-The lengths are those of the chain report of the flow on commit 40b3210, 19,402 flops in all. Only the flop
-count sets them, so they hold for the routed block as long as the count does. The order of the flops in each
-chain follows the placement, so read it from the hand-off netlist by following each ``SI`` pin back, through
-any hold buffers, to the ``QN`` pin that drives it.
+The lengths are those of the chain report of the release run REL2, whose views are the committed ones,
+19,402 flops in all. The order of the flops in each chain follows the clock tree, so read it from the hand-off netlist by
+following each ``SI`` pin back, through any hold buffers, to the ``QN`` pin that drives it.
 
 ``SDFHx1`` has only an inverting output, so each stage of a chain inverts. A bit shifted in appears at
 ``scan_out`` after as many clocks as the chain has flops, inverted when that number is odd. The pattern

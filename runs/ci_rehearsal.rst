@@ -90,3 +90,8 @@ same way with no other run beside it. It ended ``ci: 6 passed, 0 failed`` in 14 
 C9 repeated it on commit d08d761, which adds the route stage's V1 obstructions, R7's views and W10's record,
 from a clean clone under ``env -i`` with HOME empty and TERM unset and no other run beside it. It ended
 ``ci: 6 passed, 0 failed`` in 18 minutes.
+
+C10 repeated it on commit 7a08739, which adds the record-order fix of the RTL, its bench run ``record_order``
+and the flow's capacitance and scan-input hold repairs, from a clean clone under ``env -i`` with HOME empty
+and TERM unset, beside the release flow REL2 on 8 threads. It ended ``ci: 6 passed, 0 failed`` in 12 minutes,
+with the same two survivors of the mutant runs.

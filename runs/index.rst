@@ -349,6 +349,16 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      - 115,748
      - 6 passed in 18 minutes
+   * - C10
+     - 7a08739, clean clone, ``env -i``
+     - CI: function checks, global placement, early sign-off, own checks
+     -
+     -
+     -
+     -
+     -
+     - 116,194
+     - 6 passed in 12 minutes
    * - E5
      - 0fba6ed (try 1) and 772cf20 (try 2), on R4
      - ECO by threshold flavour, no routing
@@ -480,6 +490,26 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 0
      - 121,786
      - SIGNOFF PASS, 28 passed; 81.987 mW; writes runs/signoff.csv
+   * - R8
+     - c01e36c, clean clone, 8 threads
+     - final database and views
+     - -1.8 (ECO stage's extraction)
+     -
+     - +0.1 (FF)
+     - 0
+     - 0 (router)
+     - not recorded
+     - record-order RTL; shrink gain net 24.9 fF over its 23.04 fF limit
+   * - R9
+     - R8 from the global routes, fb0c8d6
+     - final database
+     - +2.4 (ECO stage's extraction)
+     -
+     - -0.8 (FF)
+     - 0
+     - 0 (router)
+     - not recorded
+     - capacitance margin and setup swaps; scan inputs short of hold
 
 Records:
 
@@ -489,7 +519,7 @@ Records:
 - ``mutants.rst``: B1, the surviving mutants and the tests that now catch them.
 - ``reset_check.rst``: the four-state reset check and the reset of the denoised sideband.
 - ``clock_tree.rst``: T1 to T3, the first clock trees and why they miss the caps.
-- ``ci_rehearsal.rst``: C1 to C9, the whole CI from a clean clone, and the function figures it gave.
+- ``ci_rehearsal.rst``: C1 to C10, the whole CI from a clean clone, and the function figures it gave.
 - ``own_checks.rst``: the project's own checks, each on a bad input and on a good one.
 - ``first_full_pass.rst``: S4, P5, R1 and W1, the first routed layout and its whole sign-off run.
 - ``second_pass.rst``: P6, T11, R2 and W2, the routed H-tree with the buffered scan enable and its whole
@@ -508,3 +538,5 @@ Records:
   whole flow and sign-off of release 1.1's work.
 - ``release_1_1.rst``: R7 and W10, the build of release 1.1 with the route stage's V1 fix, its views and its
   record run.
+- ``release_1_2.rst``: R8, R9, REL2 and W11, the record-order fix of the RTL laid out again, the capacitance
+  and scan-input hold repairs it needed, and the release run of 1.2.
