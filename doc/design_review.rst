@@ -198,7 +198,8 @@ case below.
      - CI's floorplan and scan checks, and the final scan flush on the release build of 1.1
      - Floorplan and scan shift checks pass on the chains of R6 (16 chains of 1,198 to 1,226 flops), in CI
        (C7) and on R6's final database; R7 has the same chains, and its final scan flush passes (run record
-       Release 1.1 build). The release build of 1.1 has not been made.
+       Release 1.1 build). 1.1 was not released. The release run REL2 of 1.2 (chains of 1,201 to 1,226
+       flops) passes CI's checks (C10) and the final scan flush.
    * - P2
      - Medium
      - A bound of 1,275 flops on the longest chain, a ban on links across quadrants and the floorplan check's 5%
@@ -222,8 +223,9 @@ case below.
      - Baseline run BL1 on the 1.0 layout; hold at FF in the sign-off of the 1.1 release
      - BL1 measured the drift (runs/baseline.rst). The margins are 8 ps after the tree and 10 ps on the
        global routes. R6 ran with 8 ps on both and W9 found hold +1.2 ps at FF; R7 ran with 8 and 10 ps and its
-       record run W10 found +1.2 ps on the same path (from ``scan_in[14]``). Hold at FF in the sign-off of the
-       1.1 release is open until its release run.
+       record run W10 found +1.2 ps on the same path (from ``scan_in[14]``). 1.1 was not released. In 1.2
+       the scan inputs fell 10 ps or more below their repaired hold (R9), so the global-route stage repairs
+       them with 8 ps more, and the release sign-off W11 found hold +3.9 ps at FF, on a register path.
    * - P4
      - High
      - Views renewed after the record and release runs make the rebuilt check fail, since the models' scan port
@@ -234,8 +236,9 @@ case below.
        bench miss stops 1.1, and 1.0 stays the release.
      - The release run of 1.1 with the rebuilt and record checks
      - Views, pin table and integration notes renewed from R7 (61673f1), then the record run W10 (SIGNOFF
-       PASS, 28 checks) and its ``runs/signoff.csv``. The release run is open; release 1.0 (96391b6) stays
-       the release until then.
+       PASS, 28 checks) and its ``runs/signoff.csv``. 1.1 was not released. For 1.2 the views of its release
+       run REL2 were committed first (60a7ec3), and its release sign-off W11 in that clone passed the rebuilt
+       and record checks (the record against W10's file) with SIGNOFF PASS, 30 checks.
    * - P5
      - Medium
      - A hand-off SDC with one number per budget is right at one corner only (the mean arrival differs by about

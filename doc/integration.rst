@@ -182,9 +182,9 @@ of insertion delay and 60 ps of skew at SS, and both caps apply to every sink of
    * - Insertion delay at SS, routed, release 1.0 (release run REL1, flow of 96391b6, sign-off's SS
        parasitics of run W7; equal to run R5's)
      - 208.6 to 254.6 ps, mean 235.9 ps, skew 46.0 ps
-   * - Insertion delay at SS, routed, release 1.1 work (build R7, flow of e8484cc, sign-off's SS parasitics
-       of its record run W10)
-     - 211.7 to 255.7 ps, mean 237.8 ps, skew 44.1 ps
+   * - Insertion delay at SS, routed, release 1.2 (release run REL2, flow of 7a08739, sign-off's SS
+       parasitics of its sign-off W11)
+     - 208.6 to 254.2 ps, mean 236.0 ps, skew 45.6 ps
 
 Run T10 is described in the run record First clock trees, section Own tree.
 
@@ -419,8 +419,8 @@ The 3% covers the block's own grid alone. In the SoC the drop of the SoC grid do
 adds to it, so the SoC's supply budget must leave room for both. The SoC's share is the SoC's to set, and it
 is not part of this block's sign-off. On the routed block of release 1.0 (release sign-off W7 on REL1) the
 workload takes 82.2 mW at TT, and the drop is 1.18% on VDD and 1.51% on VSS, the latter worst at the supply
-terminals of the queue macro Q2. On the build of release 1.1 (record run W10 on R7) they are 82.0 mW, 1.22%
-and 1.51%.
+terminals of the queue macro Q2. On release 1.2 (release sign-off W11 on REL2) they are 81.8 mW, 1.14%
+and 1.50%, worst at the same macro.
 
 Macros
 ======
@@ -635,10 +635,10 @@ Known limits
   release sign-off W7 (SIGNOFF PASS). The repository carries no tags, so the README names each release by
   its commit. REL1 reproduced the layout of run R5, and W7's check of rebuilt views found 1.0's committed
   views equal to REL1's.
-* The committed views are now those of build R7 (release 1.1's flow), whose record run W10 passed sign-off.
-  Release 1.1's own release run has not yet been made; until it passes, 1.0's views at 96391b6 are the
-  released ones. The abstract and the pins are the same in both; the models and the hand-off SDCs differ by
-  the new clock tree (mean arrival 237.8 ps at SS against 235.9 ps).
+* Release 1.2 is commit 60a7ec3, built by its release run REL2 from a clean clone and signed off by W11
+  (``--release``). The committed views are REL2's. Release 1.1 was never released. The abstract and the pins
+  of 1.2 are those of 1.0, and the models and the hand-off SDCs differ by the clock tree (mean arrival 236.0
+  ps at SS against 235.9 ps).
 * The macro places in section Macros come from the placed database; they are fixed from the floorplan on.
 * The FF model's output tables are lowered to the early clock-to-output, so setup through the outputs at FF
   is optimistic (section Hand-off views). Use the SS model for setup.

@@ -510,6 +510,26 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 0 (router)
      - not recorded
      - capacitance margin and setup swaps; scan inputs short of hold
+   * - REL2
+     - 7a08739, clean clone, 8 threads; views taken at 60a7ec3
+     - final database and views
+     - +9.0 (ECO stage's extraction)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 (router)
+     - 122,521
+     - release 1.2's layout; scan inputs repaired with 8 ps more; 1,748 hold buffers
+   * - W11
+     - REL2, clone brought to 60a7ec3
+     - whole sign-off, ``--release``
+     - +9.0
+     - 0
+     - +3.9 (FF)
+     -
+     - 0
+     - 122,521
+     - SIGNOFF PASS, 30 passed; 81.833 mW; record within 2% of W10's file
 
 Records:
 

@@ -115,3 +115,95 @@ path at least 10 ps lower. Their hold buffers are RVT already, so the ECO stage 
 hold endpoint of R7 (W10, +1.2 ps at FF) was a scan input as well. Commit 7a08739 repairs the scan inputs
 once more on the global routes with their minimum input delay 8 ps lower, which leaves the other endpoints
 as they were.
+
+Release run REL2 and its sign-off W11
+-------------------------------------
+
+REL2 is ``make final views`` in a clean clone of 7a08739, beside the main checkout, with an empty build
+folder. Its first stages ran beside the CI rehearsal C10 and took longer than R8's on the same inputs; the
+two ``views`` sessions ran side by side. Its chain report is byte for byte R8's, and its repair stage added
+the same cells as R8's.
+
+.. code-block:: text
+
+   stage            minutes
+   synthesis        2.8    116,194 cells by the stage's count
+   floorplan        0.5
+   scan             0.5
+   global place     1.9    the same 16 chains as R8
+   place            5.8
+   tree             5.4
+   repair           9.1    1,235 hold buffers (95 on scan links), as in R8
+   global route     29.4   746 cells added; 506 hold buffers, then 7 more on the scan inputs (96 on scan
+                           links); setup +1.6 ps, hold +6.8 ps at the end of the stage
+   detailed route   40.4   34,518 violations after the first pass, none at the end
+   fill             4.0
+   ECO              7.7    func setup +9.0 ps at SS, hold +3.9 ps at FF, shift hold +5.9 ps; no swap;
+                           then 3.6 to apply
+   final            4.2    database, GDS and picture
+   views            4.5    the SS and FF sessions side by side
+
+The scan-input repair added 7 hold buffers on the global routes, and the worst hold endpoint after routing is
+no longer a scan input but a register of the forward DCT (+3.9 ps). ``make update-views VIEWS_RUN=REL2``
+then took REL2's views into commit 60a7ec3 (the LEF came out unchanged), and the clone was brought to that
+commit by ``git pull``, which changes no input of the flow. W11 is ``signoff run signoff/fge.toml -j 14
+--release`` in that clone, followed by ``make final-checks``: the steps of ``make signoff
+SIGNOFF_FLAGS=--release`` after the views, which ``make signoff`` would have written again from the same
+database.
+
+``scripts/probes/v1_pairs.py`` on REL2's GDS: of 3,767,114 router and grid cuts, none lies within 23 nm of
+one of the 295,773 V1 cuts inside the cells (6,932 within 27 nm).
+
+W11 took 31 minutes and ended in::
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 83 of the die's 414 windows; --seed draws others
+   PASS  record       17 of 17 items passed
+   figures: bench_sustained_samples=16384 bench_sustained_stalls=0 synth_cells=1.1619e+05 die_area_um2=39563
+   core_area_um2=38701 cell_area_um2=17294 wire_length_um=7.4924e+05 power_mw=81.833 period_ns=0.941
+   setup_slack_ns=0.008966 hold_slack_ns=0.00394 timed_endpoints=80381 exceptions=4 excepted_endpoints=0
+   core_aspect=1.3002
+   SIGNOFF PASS fge: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every other check passed as well: lock, size, structure, bench (12 runs), design, placement, crossings,
+equiv, coverage, grid, lvs, macros, mutants (the same two survivors), gatesim, power, electrical,
+parasitics, corners, ir, exceptions, constrained, clocks, sdc, routing, rtl and goals. The record check
+compared REL2's figures with W10's ``runs/signoff.csv`` and found them within 2%, so the file was not
+written again.
+
+.. code-block:: text
+
+   slack    func SS setup +9.0 ps (u_idct.vertical.even[3][3] to u_idct.transpose.rows[4].columns[7].value[10]),
+            hold +26.7 ps; FF hold +3.9 ps (u_fdct.vertical.even_difference[0][31] to
+            u_fdct.transpose.rows[4].columns[1].value[6]/SI); TT hold +14.7 ps
+            shift SS setup +2,723.2 ps; hold at FF +3.9 ps on the same path
+   clocks   port registers within 19.3 ps of the mean at SS (cap 47.05 ps); clock pin slew 42.4 ps at TT
+   electrical  worst slew 309.7 ps at SS (_158011_/A2), 285.4 ps at FF (cap 320 ps);
+            capacitance 19.24 fF (cap 23.04 fF)
+   ir       VDD 1.14%, VSS 1.50% (cap 3%), worst at the queue macro Q2
+   power    81.83 mW at TT on the workload
+   drc      258 rules on 83 of 414 windows, no marker in a judged rule
+   lvs, routing   no open, short or router marker
+
+``make check-views`` on REL2's views passed its seven read-backs (the abstract against the GDS, both models
+against flat timing, and the four hand-off SDCs against the mean arrivals).
+
+``make final-checks`` on REL2, with W11's SS extraction:
+
+.. code-block:: text
+
+   flop 19,402 sinks: insertion 208.6 to 254.2 ps, mean 236.0 ps, skew 45.6 ps; 15 macro pins 215.0 to 242.9 ps
+   PASS insertion delay 254.2 ps within 350.0 ps
+   PASS skew 45.6 ps within 80.0 ps
+   UTILIZATION PASS: 56.6% of the core, cap 70.0%, starting 54.1%
+   VT SHARE PASS: SLVT 2.69% of 122521 cells, cap 32%
+   SCAN PASS: 16 chains shift their patterns      (final database; chains of 1,201 to 1,226 flops)
+   XCHECK PASS: no control output unknown after reset
+
+Against R7 (1.1's build, W10), REL2 has 735 more cells (122,521), 57 um² more cell area (17,294 um²), 1,551
+um more wire (749,240 um) and 0.154 mW less power (81.833 mW). Its hold buffers number 1,748 (191 on scan
+links) against 1,458 (199), still well inside the targets of 1.1's work (4,298 and 724). What was not
+checked: the record was not written again, since the record check passed on W10's file; sign-off's DRC
+judged 83 of 414 windows, and only the V1 probe read the whole GDS.

@@ -9,68 +9,93 @@ with nine SRAM macros.
 
 ![Routed fge](doc/images/fge_routed.png)
 
-The picture is the routed and filled layout of run REL1 (release 1.0, commit 96391b6, runs/index.rst; the
-same picture as R5's), drawn by flow/layout_image.py: each unit in its colour, clock tree cells in black,
-and the nine macros named. The line buffers sit on the west edge, the frame totals (FT) on the east edge, the
-overlap-add macros in the south-east corner and the region queue in the north-east.
+The picture is the routed and filled layout of run REL2 (release 1.2, runs/index.rst), drawn by
+flow/layout_image.py: each unit in its colour, clock tree cells in black, and the nine macros named. The line
+buffers sit on the west edge, the frame totals (FT) on the east edge, the overlap-add macros in the south-east
+corner and the region queue in the north-east.
 
 ## Status
 
-Release 1.0 is **signed off at its targets**. It is commit 96391b6, which its release run REL1 built from a
-clean clone (`make final`, then the views), and its sign-off W7, `signoff run signoff/fge.toml --release`,
-ended in **SIGNOFF PASS** with 30 checks (runs/release.rst). It stays the release until 1.1's release run
-has passed.
-
-Release 1.1 stitches the scan chains in the order of the clock tree and sets the hold margins from measured
-drift. Its build R7, the whole flow of e8484cc on 8 threads from a clean clone, and the record run W10 on it,
-`signoff run signoff/fge.toml --record`, ended in **SIGNOFF PASS** with 28 checks (runs/release_1_1.rst).
-The views, the integration notes and `runs/signoff.csv` are R7's and W10's. The release run of 1.1, `make
-signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder, has **not yet been made**, so
-1.1 is not released. The flow on main is 1.1's: to build release 1.0, check out its commit.
+Release 1.2 is **signed off at its targets**. It is commit 60a7ec3, whose release run REL2 built the layout
+from a clean clone (`make final views`) and whose sign-off W11, `signoff run signoff/fge.toml --release`,
+ended in **SIGNOFF PASS** with 30 checks (runs/release_1_2.rst). It mends the order of a frame's records and
+carries the work of release 1.1, which was never released. Release 1.0 stays buildable from its commit; the
+flow on main is 1.2's.
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | 96391b6 | REL1 (flow), W7 (`--release`) | SIGNOFF PASS, 30 checks |
-| 1.1 | not made | build R7 and record run W10 made, release run not made | W10: SIGNOFF PASS, 28 checks (record run) |
+| 1.1 | not released | build R7 and record run W10; no release run | W10: SIGNOFF PASS, 28 checks (record run) |
+| 1.2 | 60a7ec3 | REL2 (flow), W11 (`--release`) | SIGNOFF PASS, 30 checks |
 
-The 1.0 column holds release 1.0's figures, from W7 and REL1 on 96391b6. The 1.1 column holds those of the
-build R7 (flow of e8484cc) and its record run W10 (views of 61673f1); the release run will replace them.
+The 1.0 column holds release 1.0's figures, from W7 and REL1 on 96391b6, and the 1.2 column those of
+release 1.2, from W11 and REL2.
 
-| Target (specification) | 1.0: measured | Run | 1.1: measured | Run |
+| Target (specification) | 1.0: measured | Run | 1.2: measured | Run |
 |---|---|---|---|---|
-| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup +7.2 ps at SS, hold +3.7 ps at FF (+23.0 ps at SS), met in both modes at every corner | W7 | setup +2.2 ps at SS, hold +1.2 ps at FF (+5.8 ps at SS), met in both modes at every corner | W10 |
-| Scan shift at 200 MHz | setup +2,753 ps at SS; hold +3.7 ps at FF | W7 | setup +2,719 ps at SS; hold +1.2 ps at FF | W10 |
-| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W7 | 16,384 samples, 0 stalls | W10 |
-| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 128,924 routed | S4, REL1 | 115,748 after synthesis, 121,786 routed | R7 |
+| Main clock 941 ps at SS with OCV, uncertainty 28/8 ps | setup +7.2 ps at SS, hold +3.7 ps at FF (+23.0 ps at SS), met in both modes at every corner | W7 | setup +9.0 ps at SS, hold +3.9 ps at FF (+26.7 ps at SS), met in both modes at every corner | W11 |
+| Scan shift at 200 MHz | setup +2,753 ps at SS; hold +3.7 ps at FF | W7 | setup +2,723 ps at SS; hold +3.9 ps at FF | W11 |
+| One sample per clock, no stall (sustained run) | 16,384 samples, 0 stalls | W7 | 16,384 samples, 0 stalls | W11 |
+| About 50,000 cells (locked ceiling 100,000, synthesis at most 1.5 times) | 115,748 cells at `LANES` = 4 after synthesis, 128,924 routed | S4, REL1 | 116,194 after synthesis (stage count), 122,521 routed | REL2, W11 |
 | `LANES` within 4 to 8, nearest the planned size | 4 (122,189 cells at 6) | S2, S3 | 4 | |
-| SLVT at most 32% of cells | 2.48% of 128,924 routed cells | REL1 | 2.63% of 121,786 | R7 |
-| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 57.8% routed | P6, REL1 | the same outline, 54.0% starting, 56.5% routed | R7 |
-| Pins: samples west, denoised east, records north | held by the floorplan check | P6 | unchanged pins (same LEF) | R7 |
-| Insertion delay at most 350 ps, skew at most 80 ps at every sink | 208.6 to 254.6 ps, skew 46.0 ps (own clock report on W7's SS parasitics) | REL1, W7 | 211.7 to 255.7 ps, skew 44.1 ps (on W10's) | R7, W10 |
-| Port registers near the mean clock arrival, clock slew | within 11.2 ps of the mean (own report); clock pin slew at most 52.6 ps at SS; sign-off's clocks check passes | REL1, W7 | within 23.9 ps of the mean at SS (sign-off, cap 47.05 ps); clock pin slew 38.9 ps at TT | W10 |
-| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 1.18%, VSS 1.51% (met) | W7 | VDD 1.22%, VSS 1.51% | W10 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | W7 | the same | W10 |
-| Routing, DRC, LVS | no router marker, open or short; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | W7 | the same | W10 |
-| Slew, capacitance, fanout | worst slew 289.2 ps at SS and 282.1 ps at FF against 320 ps; capacitance 20.5 fF against 23.04 fF (met) | W7 | worst slew 306.8 ps at SS and 316.4 ps at FF; capacitance 19.34 fF | W10 |
-| Equivalence, RTL match, gate-level runs, structure | pass | W7 | pass, RTL unchanged | W10 |
-| Power on the sustained workload | 82.2 mW at TT (the SRAM figures are estimates) | W7 | 81.99 mW at TT | W10 |
-| Coverage 90% of lines and branches | pass | W7 | pass | W10 |
-| Mutants 26 of 30 and 14 of 20 | pass, 2 survivors listed | W7 | pass, the same 2 survivors | W10 |
-| No control output unknown after reset | four-state check passes on the synthesized netlist | REL1 | passes | R7 |
+| SLVT at most 32% of cells | 2.48% of 128,924 routed cells | REL1 | 2.69% of 122,521 routed cells | REL2 |
+| Outline 1.3:1, 54% starting utilization | core 224.316 x 172.53 um (aspect 1.300), die 39,563 um², 54.0% starting, 57.8% routed | P6, REL1 | the same outline, 54.1% starting, 56.6% routed | REL2 |
+| Pins: samples west, denoised east, records north | held by the floorplan check | P6 | unchanged pins | C10, REL2 |
+| Insertion delay at most 350 ps, skew at most 80 ps at every sink | 208.6 to 254.6 ps, skew 46.0 ps (own clock report on W7's SS parasitics) | REL1, W7 | 208.6 to 254.2 ps, skew 45.6 ps (own clock report on W11's SS parasitics) | REL2, W11 |
+| Port registers near the mean clock arrival, clock slew | within 11.2 ps of the mean (own report); clock pin slew at most 52.6 ps at SS; sign-off's clocks check passes | REL1, W7 | within 19.3 ps of the mean at SS (sign-off, cap 47.05 ps); clock pin slew 42.4 ps at TT | W11 |
+| Static IR drop at most 3% per rail, 2 mW per SRAM macro | VDD 1.18%, VSS 1.51% (met) | W7 | VDD 1.14%, VSS 1.50% | W11 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, supplies on M9 | W7 | the same | W11 |
+| Routing, DRC, LVS | no router marker, open or short; DRC (83 of 414 windows, as sign-off draws them) and LVS pass | W7 | no router marker, open or short; DRC (83 of 414 windows) and LVS pass | W11 |
+| Slew, capacitance, fanout | worst slew 289.2 ps at SS and 282.1 ps at FF against 320 ps; capacitance 20.5 fF against 23.04 fF (met) | W7 | worst slew 309.7 ps at SS and 285.4 ps at FF; capacitance 19.24 fF | W11 |
+| Equivalence, RTL match, gate-level runs, structure | pass | W7 | pass | W11 |
+| Power on the sustained workload | 82.2 mW at TT (the SRAM figures are estimates) | W7 | 81.83 mW at TT | W11 |
+| Coverage 90% of lines and branches | pass | W7 | pass | W11 |
+| Mutants 26 of 30 and 14 of 20 | pass, 2 survivors listed | W7 | pass, the same 2 survivors | W11 |
+| No control output unknown after reset | four-state check passes on the synthesized netlist | REL1 | passes | REL2 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), each with its commit. `runs/signoff.csv` holds the
-figures of W10 (`--record`, on R7); runs/release.rst holds the record of REL1 and W7, and
-runs/release_1_1.rst that of R7 and W10.
+figures of W10 (`--record`, on R7), which W11's record check found within its 2% of REL2's; runs/release.rst
+holds the record of REL1 and W7, runs/release_1_1.rst that of R7 and W10, and runs/release_1_2.rst that of
+R8, R9, REL2 and W11.
+
+## Release 1.2
+
+Release 1.2 mends one fault of the RTL and keeps every target. With the records port idle at a frame end,
+the frame's HISTOGRAM, or the all-zero TOTALS of a frame with no fitted region, left before the frame's
+STATUS, against the fixed priority of the interface specification (section Order). The records sequencer
+now chooses nothing below READBACK until the frame end's status snapshot is queued (design review, finding
+F1), and every bench run checks that a frame's STATUS precedes its HISTOGRAM and TOTALS; the run
+`record_order` sends frames with the records port idle. The interface specification also says when a
+record's place is free again (the clock in which its last beat is first offered), when each record becomes
+ready in clocks from the ports, and what happens to the beat after a stream error's offending beat.
+
+The block was laid out again by the flow of release 1.1's work. The first build, R8, missed setup by 1.8 ps
+on a 117 um net from a shrink lane's gain logic to its gain flops, which also exceeded its capacitance limit
+(24.9 fF against 23.04 fF), and R9 missed hold by 0.8 ps on three scan inputs. The global-route stage now
+repairs capacitance with the same 20% margin as slew and the scan inputs' hold with 8 ps more, and the ECO
+stage swaps the cells of a path short of setup to a faster flavour (runs/release_1_2.rst).
+
+| Figure | 1.1 (R7, W10) | 1.2 (REL2, W11) |
+|---|---|---|
+| Setup at SS, hold at FF | +2.2 ps, +1.2 ps | +9.0 ps, +3.9 ps |
+| Hold buffers after the tree, on scan links | 997, 109 | 1,235, 95 |
+| Hold buffers on the global routes, on scan links | 461, 90 | 513, 96 |
+| Hold buffers in all, on scan links (targets at most 4,298 and 724) | 1,458, 199 | 1,748, 191 |
+| Routed cells, cell area, wire length | 121,786, 17,237 um², 747,689 um | 122,521, 17,294 um², 749,240 um |
+| Power at TT on the sustained workload | 81.987 mW | 81.833 mW |
+
+The new RTL gave a different synthesis and placement, so the layouts of 1.1 and 1.2 differ throughout; the
+hold buffers rose by 290 but stay well under the targets of 1.1's work.
 
 ## Release 1.1
 
-Release 1.1 takes out the hold buffers that the scan chains of 1.0 needed, with their area and power, and
-keeps every target of 1.0. The RTL is 1.0's. The global placement stage plans the clock tree and stitches
-the chains in its order (runs/tree_order_scan.rst), the hold margins come from the drift that the baseline
-run BL1 measured on the 1.0 layout (8 ps after the tree, 10 ps on the global routes; runs/baseline.rst), and
-the detailed route keeps its V1 cuts 23 nm from the cuts inside the cells, which the deck asks and the
-router's technology file does not (runs/release_1_1.rst). The scan pins did not move, so the LEF and the pin
-table are 1.0's; the Liberty models and the hand-off SDCs follow the new tree.
+Release 1.1 took out the hold buffers that the scan chains of 1.0 needed, with their area and power. Its
+build R7 and record run W10 passed sign-off, but the record-order fault called for a new layout before its
+release run was made, so 1.1 was never released and 1.2 carries its work. The global placement stage plans
+the clock tree and stitches the chains in its order (runs/tree_order_scan.rst), the hold margins come from the
+drift that the baseline run BL1 measured on the 1.0 layout (8 ps after the tree, 10 ps on the global routes;
+runs/baseline.rst), and the detailed route keeps its V1 cuts 23 nm from the cuts inside the cells, which the
+deck asks and the router's technology file does not (runs/release_1_1.rst).
 
 | Figure | 1.0 (REL1, BL1) | 1.1 (R7, W10) |
 |---|---|---|
@@ -94,8 +119,6 @@ Run R6, the flow of 78c398c on 6 threads, gave the same layout up to the global-
 sign-off (W9) on one DRC marker, V1.S.2, a router cut 20.6 nm from a cut inside a clock gate; commit e8484cc
 fixed its cause in the route stage, and R7 has no such pair anywhere on the die (`scripts/probes/v1_pairs.py`).
 
-Still to do for 1.1: the release run from a clean clone of the commit that carries W10's record (design
-review, finding P4), and its figures in place of R7's and W10's in the table above.
 
 ## Known limits
 
@@ -113,16 +136,18 @@ review, finding P4), and its figures in place of R7's and W10's in the table abo
   in `tests/formal` covers it, and a bench run would take about 760 s), and the top bit of the fitter's update
   counter decrement, which no input sets at four lanes (design review, finding M1).
 - The detailed router of this OpenROAD routes every net again when cells are added after routing, so the
-  ECO stage only swaps threshold flavours (runs/eco.rst); in R5 and REL1 it found nothing to swap, in R7 one
-  buffer for slew.
+  ECO stage only swaps threshold flavours (runs/eco.rst); in REL1 and REL2 it found nothing to swap, in R7 one
+  buffer for slew. A miss that a swap cannot mend, such as R8's capacitance, needs a new route from the
+  global routes.
 - In release 1.0 the scan chains are stitched by location before the clock tree exists, so most links join
-  flops on different leaves, and 7,242 hold buffers sit on scan links (runs/baseline.rst). Release 1.1
-  stitches them in the order of the tree.
+  flops on different leaves, and 7,242 hold buffers sit on scan links (runs/baseline.rst). Since release
+  1.1's work they are stitched in the order of the tree.
 - Sign-off's DRC runs its deck on 83 of the die's 414 windows, drawn by its seed, so a fault outside them
   goes unseen (R6's V1.S.2 marker lay inside one). For the V1 corner rule alone, `scripts/probes/v1_pairs.py`
-  reads the whole GDS: R7 has no router cut within 23 nm of a cell cut.
-- 1.1's margins are thinner than 1.0's: setup +2.2 ps at SS, hold +1.2 ps at FF (the path from
-  `scan_in[14]`), and the worst slew at FF 3.6 ps under its cap on a clock gate's scan-enable pin (W10).
+  reads the whole GDS: REL2 has no router cut within 23 nm of a cell cut.
+- The margins of 1.2 are small: setup +9.0 ps at SS, hold +3.9 ps at FF, and the worst slew 10.3 ps under
+  its cap at SS (W11). The shrink lanes' gain paths cross about 117 um of the die, and the scan inputs'
+  hold falls by 10 ps or more from the global routes to the extraction, which the flow now repairs for.
 - Icarus cannot read the RTL, so the four-state check runs on the synthesized netlist only.
 - The reference model predicts queue admission and record timing with a clock estimate. Cases keep 512
   clocks of margin around each race, and record fields that still depend on timing are masked in the
@@ -150,9 +175,9 @@ and is never committed.
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 The flow keeps a database after each stage in `build/fge` and reruns a stage only when the content of its
-inputs changes. On 8 threads (12 for detailed routing) the whole flow took 4.1 hours from synthesis to the
-views in REL1, of which global routing with its repair took 110 minutes and detailed routing 63, and the
-release sign-off 63 minutes more (W7, on 12 cores). A release is `make signoff SIGNOFF_FLAGS=--release`
+inputs changes. On 8 threads (12 for detailed routing) the whole flow took about 2 hours from synthesis to
+the views in REL2, of which global routing with its repair took 29 minutes and detailed routing 40, and the
+release sign-off 31 minutes more (W11, on 14 cores). A release is `make signoff SIGNOFF_FLAGS=--release`
 from a clean clone; signoff refuses `--release` together with `--record`, so the record is written in a run of
 its own (`signoff run signoff/fge.toml --record`).
 
@@ -162,12 +187,12 @@ its own (`signoff run signoff/fge.toml --record`).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `fge.sv` is the top |
 | `sim/` | Simulation models of the macros and the clock-gate cell |
-| `tb/` | The self-checking testbench and its pending list |
+| `tb/` | The self-checking testbench |
 | `model/` | The bit-exact reference model and the case generator |
 | `tests/cases/` | Stimulus and expected streams written by the model |
 | `tests/formal/` | Property check of the histogram's saturation |
 | `flow/` | Constraints by mode and one Tcl script per flow stage |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `signoff/` | Sign-off configuration and locked limits |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | The table of runs and a record of each run that decided something |
