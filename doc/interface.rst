@@ -649,7 +649,9 @@ When records are sent
      - Frame number and content
    * - STATUS
      - At each frame end, 1 clock after ``smp_tready`` rises at the end of the frame's last drain (in the
-       clock of that rise for a frame ended by error (b))
+       clock of that rise for a frame ended by error (b)). When the beat of error (b) also ends the frame
+       that it starts, ``smp_tready`` rises only after that frame's drain, and the first frame's STATUS is
+       ready 60 clocks before the rise.
      - The ended frame. The counters as they stand after the frame end, including a histogram dropped at that
        frame end. They count since reset and wrap at 16 bits.
    * - HISTOGRAM
@@ -659,7 +661,8 @@ When records are sent
      - Once the frame has ended and no slot of the frame remains queued or being fitted
      - The frame. A frame with no fitted region sends all-zero totals after its frame end.
    * - READBACK
-     - 3 clocks after the command is accepted
+     - 3 clocks after the command is accepted, or after ``smp_tready`` rises for a command held through a
+       drain
      - The frame counter at that moment (the last frame started, 0 before any frame)
 
 Clocks are counted in rising edges. With the records port idle, the header of a record is offered 2 clocks
@@ -679,8 +682,9 @@ Order
 -----
 
 A record ends, for the place that it holds and for the choice of the next record, in the clock in which its
-last beat is first offered. When several records are ready at a record boundary, the next one is chosen by
-fixed priority: READBACK, STATUS, HISTOGRAM, TOTALS. The order between types is otherwise free. Within one
+last beat is first offered. A record boundary in the 3 clocks before a frame's STATUS becomes ready chooses
+nothing below STATUS until then. When several records are ready at a record boundary, the next one is chosen
+by fixed priority: READBACK, STATUS, HISTOGRAM, TOTALS. The order between types is otherwise free. Within one
 type the records leave in the order in which they became ready. Read-backs therefore follow the command order,
 and status and histogram records follow the frame order. Totals leave in frame order too: the all-zero totals
 of a frame with no fitted region wait for those of every earlier frame.
