@@ -1,5 +1,5 @@
-CI from a clean clone (C1, C2)
-==============================
+CI from a clean clone (C1 to C11)
+=================================
 
 ``bash .ci/run`` ran in a fresh clone of commit de6c23d with an empty ``HOME`` and ``CI=true``, as CI runs it.
 It took 20 minutes and ended:
@@ -95,3 +95,7 @@ C10 repeated it on commit 7a08739, which adds the record-order fix of the RTL, i
 and the flow's capacitance and scan-input hold repairs, from a clean clone under ``env -i`` with HOME empty
 and TERM unset, beside the release flow REL2 on 8 threads. It ended ``ci: 6 passed, 0 failed`` in 12 minutes,
 with the same two survivors of the mutant runs.
+
+C11 repeated it on commit dc920e5, which changes only the interface specification, from a clean clone under
+``env -i`` with HOME empty and TERM unset, beside the release flow REL3 on 8 threads. It ended
+``ci: 6 passed, 0 failed`` in 9 minutes, with the same two survivors of the mutant runs.

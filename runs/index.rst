@@ -359,6 +359,16 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      - 116,194
      - 6 passed in 12 minutes
+   * - C11
+     - dc920e5, clean clone, ``env -i``
+     - CI: function checks, global placement, early sign-off, own checks
+     -
+     -
+     -
+     -
+     -
+     - 116,194
+     - 6 passed in 9 minutes
    * - E5
      - 0fba6ed (try 1) and 772cf20 (try 2), on R4
      - ECO by threshold flavour, no routing
@@ -530,6 +540,16 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 0
      - 122,521
      - SIGNOFF PASS, 30 passed; 81.833 mW; record within 2% of W10's file
+   * - PB1
+     - 15d6849's RTL (as in dc920e5), probe bench, ``LANES`` = 4 and 8
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - record timings at the ports for the interface specification
 
 Records:
 
@@ -539,7 +559,7 @@ Records:
 - ``mutants.rst``: B1, the surviving mutants and the tests that now catch them.
 - ``reset_check.rst``: the four-state reset check and the reset of the denoised sideband.
 - ``clock_tree.rst``: T1 to T3, the first clock trees and why they miss the caps.
-- ``ci_rehearsal.rst``: C1 to C10, the whole CI from a clean clone, and the function figures it gave.
+- ``ci_rehearsal.rst``: C1 to C11, the whole CI from a clean clone, and the function figures it gave.
 - ``own_checks.rst``: the project's own checks, each on a bad input and on a good one.
 - ``first_full_pass.rst``: S4, P5, R1 and W1, the first routed layout and its whole sign-off run.
 - ``second_pass.rst``: P6, T11, R2 and W2, the routed H-tree with the buffered scan enable and its whole
@@ -560,3 +580,5 @@ Records:
   record run.
 - ``release_1_2.rst``: R8, R9, REL2 and W11, the record-order fix of the RTL laid out again, the capacitance
   and scan-input hold repairs it needed, and the release run of 1.2.
+- ``release_1_3.rst``: PB1, REL3 and W12, three record timings of the interface specification measured at
+  the ports, and the release run of 1.3.
