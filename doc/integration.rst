@@ -10,8 +10,10 @@ per channel. These notes give what you need to place, connect, time, power and t
 their behaviour are defined in the interface specification, and the floorplan and budgets in the design
 specification.
 
-Release 1.2 is signed off by its release run REL2 and sign-off W11, and its views are the committed ones.
-The figures below that rest on the layout name the run that they come from.
+Release 1.3 is signed off by its release run REL3 and sign-off W12. It changes only the interface
+specification, and REL3 rebuilt release 1.2's layout and views byte for byte, so the committed views are
+those of release 1.2's run REL2. The figures below that rest on the layout name the run that they come from,
+and hold for both releases.
 
 Hand-off views
 ==============
@@ -639,6 +641,8 @@ Known limits
   (``--release``). The committed views are REL2's. Release 1.1 was never released. The abstract and the pins
   of 1.2 are those of 1.0, and the models and the hand-off SDCs differ by the clock tree (mean arrival 236.0
   ps at SS against 235.9 ps).
+* Release 1.3 is commit dc920e5, built by its release run REL3 from a clean clone and signed off by W12
+  (``--release``). Its layout, views and sign-off figures are release 1.2's.
 * The macro places in section Macros come from the placed database; they are fixed from the floorplan on.
 * The FF model's output tables are lowered to the early clock-to-output, so setup through the outputs at FF
   is optimistic (section Hand-off views). Use the SS model for setup.

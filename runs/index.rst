@@ -550,6 +550,26 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      -
      - record timings at the ports for the interface specification
+   * - REL3
+     - dc920e5, clean clone, 8 threads
+     - final database and views
+     - +9.0 (ECO stage's extraction)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 (router)
+     - 122,521
+     - release 1.3's layout; REL2's layout byte for byte (DEF, views)
+   * - W12
+     - REL3, clone at dc920e5
+     - whole sign-off, ``--release``
+     - +9.0
+     - 0
+     - +3.9 (FF)
+     -
+     - 0
+     - 122,521
+     - SIGNOFF PASS, 30 passed; 81.833 mW; record within 2% of W10's file
 
 Records:
 

@@ -57,3 +57,60 @@ edges.
    the rise. The STATUS row now says so, and keeps its sentence for the usual case.
 
 What was not measured: PB1 ran the RTL, not the netlist, and each case with the configuration above only.
+
+Release run REL3 and its sign-off W12
+-------------------------------------
+
+REL3 is ``make final views`` in a clean clone of dc920e5, beside the main checkout, with an empty build
+folder and the flow's 8 threads (12 for detailed routing). It ran beside the CI rehearsal C11 for its first
+9 minutes and took 94 minutes in all.
+
+.. code-block:: text
+
+   stage            minutes
+   synthesis        2.1
+   floorplan        0.3
+   scan             0.3
+   global place     1.4
+   place            4.4
+   tree             3.5
+   repair           5.7
+   global route     21.3
+   detailed route   28.3
+   fill             4.0
+   ECO              6.5    no swap; then 3.3 to apply
+   final            4.7    database, GDS and picture
+   views            8.6    the SS and FF sessions one after the other
+
+The flow's inputs are those of 7a08739, which REL2 built, and REL3 gave the same layout. Its netlist, chain
+report and databases up to the repair stage are byte for byte REL2's, the global-route stage's report and log
+are equal, and so are the final DEF and the LEF and both Liberty models. The final GDS has the same size and
+differs only in the date stamps of its library and structure headers (134 records, 536 bytes).
+
+W12 is ``signoff run signoff/fge.toml -j 14 --release`` in the clone at dc920e5, followed by ``make
+final-checks``. It took 30 minutes and ended with W11's figures::
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   figures: bench_sustained_samples=16384 bench_sustained_stalls=0 synth_cells=1.1619e+05 die_area_um2=39563
+   core_area_um2=38701 cell_area_um2=17294 wire_length_um=7.4924e+05 power_mw=81.833 period_ns=0.941
+   setup_slack_ns=0.008966 hold_slack_ns=0.00394 timed_endpoints=80381 exceptions=4 excepted_endpoints=0
+   core_aspect=1.3002
+   SIGNOFF PASS fge: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make final-checks`` on REL3, with W12's SS extraction, reran no flow stage and passed as on REL2:
+
+.. code-block:: text
+
+   PASS insertion delay 254.2 ps within 350.0 ps
+   PASS skew 45.6 ps within 80.0 ps
+   UTILIZATION PASS: 56.6% of the core, cap 70.0%, starting 54.1%
+   VT SHARE PASS: SLVT 2.69% of 122521 cells, cap 32%
+   SCAN PASS: 16 chains shift their patterns
+   XCHECK PASS: no control output unknown after reset
+
+The committed views stay those of REL2, which the rebuilt check found equal to REL3's. What was not run:
+``make check-views`` and the V1 probe, whose inputs (views, DEF) are byte for byte REL2's; the record was not
+written again, since the record check passed on W10's file; and sign-off's DRC judged 83 of 414 windows, as
+in every sign-off of this project.

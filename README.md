@@ -16,20 +16,23 @@ corner and the region queue in the north-east.
 
 ## Status
 
-Release 1.2 is **signed off at its targets**. It is commit 60a7ec3, whose release run REL2 built the layout
-from a clean clone (`make final views`) and whose sign-off W11, `signoff run signoff/fge.toml --release`,
-ended in **SIGNOFF PASS** with 30 checks (runs/release_1_2.rst). It mends the order of a frame's records and
-carries the work of release 1.1, which was never released. Release 1.0 stays buildable from its commit; the
-flow on main is 1.2's.
+Release 1.3 is **signed off at its targets**. It is commit dc920e5, whose release run REL3 built the layout
+from a clean clone (`make final views`) and whose sign-off W12, `signoff run signoff/fge.toml --release`,
+ended in **SIGNOFF PASS** with 30 checks (runs/release_1_3.rst). It changes only the interface
+specification, so its layout is release 1.2's byte for byte (DEF and views), and W12's figures equal W11's.
+Release 1.2 carries the record-order fix and the work of release 1.1, which was never released. Releases 1.0
+and 1.2 stay buildable from their commits; the flow on main is 1.2's.
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | 96391b6 | REL1 (flow), W7 (`--release`) | SIGNOFF PASS, 30 checks |
 | 1.1 | not released | build R7 and record run W10; no release run | W10: SIGNOFF PASS, 28 checks (record run) |
 | 1.2 | 60a7ec3 | REL2 (flow), W11 (`--release`) | SIGNOFF PASS, 30 checks |
+| 1.3 | dc920e5 | REL3 (flow), W12 (`--release`) | SIGNOFF PASS, 30 checks |
 
 The 1.0 column holds release 1.0's figures, from W7 and REL1 on 96391b6, and the 1.2 column those of
-release 1.2, from W11 and REL2.
+release 1.2, from W11 and REL2. They are also release 1.3's, whose REL3 and W12 gave the same layout and the
+same figures.
 
 | Target (specification) | 1.0: measured | Run | 1.2: measured | Run |
 |---|---|---|---|---|
@@ -54,9 +57,18 @@ release 1.2, from W11 and REL2.
 | No control output unknown after reset | four-state check passes on the synthesized netlist | REL1 | passes | REL2 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), each with its commit. `runs/signoff.csv` holds the
-figures of W10 (`--record`, on R7), which W11's record check found within its 2% of REL2's; runs/release.rst
-holds the record of REL1 and W7, runs/release_1_1.rst that of R7 and W10, and runs/release_1_2.rst that of
-R8, R9, REL2 and W11.
+figures of W10 (`--record`, on R7), which the record checks of W11 and W12 found within their 2% of REL2's
+and REL3's; runs/release.rst holds the record of REL1 and W7, runs/release_1_1.rst that of R7 and W10,
+runs/release_1_2.rst that of R8, R9, REL2 and W11, and runs/release_1_3.rst that of PB1, REL3 and W12.
+
+## Release 1.3
+
+Release 1.3 corrects three record timings in the interface specification, which the probe PB1 measured at
+the ports of the RTL (runs/release_1_3.rst). A record boundary in the 3 clocks before a frame's STATUS becomes
+ready chooses nothing below STATUS (section Order). A READ taken in the clock after a stream error's
+offending beat becomes ready 3 clocks after `smp_tready` rises at the end of the drain. When the beat of
+error (b) also ends the frame that it starts, `smp_tready` rises only after that frame's drain, and the first
+frame's STATUS is ready 60 clocks before the rise. The RTL, the testbench and the flow are unchanged.
 
 ## Release 1.2
 
@@ -177,9 +189,9 @@ and is never committed.
 The flow keeps a database after each stage in `build/fge` and reruns a stage only when the content of its
 inputs changes. On 8 threads (12 for detailed routing) the whole flow took about 2 hours from synthesis to
 the views in REL2, of which global routing with its repair took 29 minutes and detailed routing 40, and the
-release sign-off 31 minutes more (W11, on 14 cores). A release is `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone; signoff refuses `--release` together with `--record`, so the record is written in a run of
-its own (`signoff run signoff/fge.toml --record`).
+release sign-off 31 minutes more (W11, on 14 cores); REL3 took 94 minutes and W12 30. A release is
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone; signoff refuses `--release` together with
+`--record`, so the record is written in a run of its own (`signoff run signoff/fge.toml --record`).
 
 ## Contents
 
