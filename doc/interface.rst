@@ -261,7 +261,8 @@ see the last beat wait one clock.
 After the last beat of a plane, ``smp_tready`` is low until the plane has drained, which means that its last
 band has been read and all its output samples have been handed to the output FIFO. Configuration beats are
 held off during a drain as well. After the offending beat of a stream error, ``smp_tready`` is still high for
-one clock. A beat taken in that clock is held and processed after the drain, in beat order. With ``dn_tready``
+one clock, unless that beat came in place of the plane's last beat. A beat taken in that clock is held and
+processed after the drain, in beat order. With ``dn_tready``
 held high, the drain takes at most:
 
 .. list-table::
@@ -649,16 +650,19 @@ When records are sent
      - Frame number and content
    * - STATUS
      - At each frame end, 1 clock after ``smp_tready`` rises at the end of the frame's last drain (in the
-       clock of that rise for a frame ended by error (b)). When the beat of error (b) also ends the frame
-       that it starts, ``smp_tready`` rises only after that frame's drain, and the first frame's STATUS is
-       ready 60 clocks before the rise.
+       clock of that rise for a frame ended by error (b), unless its beat came in place of the plane's last
+       beat). When the beat of error (b) also ends the frame that it starts, ``smp_tready`` rises only after
+       that frame's drain, and the first frame's STATUS is ready 60 clocks before that rise. If that beat
+       came in place of the plane's last beat, ``smp_tready`` is also high for one clock at the end of the
+       first frame's drain, and a beat taken in that clock is held and processed after the second drain.
      - The ended frame. The counters as they stand after the frame end, including a histogram dropped at that
        frame end. They count since reset and wrap at 16 bits.
    * - HISTOGRAM
      - At a frame end whose bins were copied, in the same clock as the frame's STATUS
      - The frame whose bins were copied
    * - TOTALS
-     - Once the frame has ended and no slot of the frame remains queued or being fitted
+     - Once the frame has ended, no slot of the frame remains queued or being fitted, and both banks have
+       been cleared after a reset (217 clocks after the reset ends)
      - The frame. A frame with no fitted region sends all-zero totals after its frame end.
    * - READBACK
      - 3 clocks after the command is accepted, or after ``smp_tready`` rises for a command held through a

@@ -63,12 +63,9 @@ runs/release_1_2.rst that of R8, R9, REL2 and W11, and runs/release_1_3.rst that
 
 ## Release 1.3
 
-Release 1.3 corrects three record timings in the interface specification, which the probe PB1 measured at
-the ports of the RTL (runs/release_1_3.rst). A record boundary in the 3 clocks before a frame's STATUS becomes
-ready chooses nothing below STATUS (section Order). A READ taken in the clock after a stream error's
-offending beat becomes ready 3 clocks after `smp_tready` rises at the end of the drain. When the beat of
-error (b) also ends the frame that it starts, `smp_tready` rises only after that frame's drain, and the first
-frame's STATUS is ready 60 clocks before the rise. The RTL, the testbench and the flow are unchanged.
+Release 1.3 corrects three record timings in the interface specification, sections Order and When records
+are sent, as the probe PB1 measured them at the ports of the RTL (runs/release_1_3.rst). The RTL, the
+testbench and the flow are unchanged.
 
 ## Release 1.2
 
@@ -77,9 +74,9 @@ the frame's HISTOGRAM, or the all-zero TOTALS of a frame with no fitted region, 
 STATUS, against the fixed priority of the interface specification (section Order). The records sequencer
 now chooses nothing below READBACK until the frame end's status snapshot is queued (design review, finding
 F1), and every bench run checks that a frame's STATUS precedes its HISTOGRAM and TOTALS; the run
-`record_order` sends frames with the records port idle. The interface specification also says when a
-record's place is free again (the clock in which its last beat is first offered), when each record becomes
-ready in clocks from the ports, and what happens to the beat after a stream error's offending beat.
+`record_order` sends frames with the records port idle. The interface specification also gained the rules
+on when a record's place is free again, when each record becomes ready and what becomes of the beat after a
+stream error's offending beat (sections Order, When records are sent and Flow control).
 
 The block was laid out again by the flow of release 1.1's work. The first build, R8, missed setup by 1.8 ps
 on a 117 um net from a shrink lane's gain logic to its gain flops, which also exceeded its capacitance limit
