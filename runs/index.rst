@@ -570,6 +570,16 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      - 0
      - 122,521
      - SIGNOFF PASS, 30 passed; 81.833 mW; record within 2% of W10's file
+   * - PB2
+     - 15d6849's RTL (as in 64e07e1), probe bench, ``LANES`` = 4 and 8
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - an offending beat in place of a plane's last beat, all-zero totals after a reset
 
 Records:
 
@@ -602,3 +612,5 @@ Records:
   and scan-input hold repairs it needed, and the release run of 1.2.
 - ``release_1_3.rst``: PB1, REL3 and W12, three record timings of the interface specification measured at
   the ports, and the release run of 1.3.
+- ``release_1_4.rst``: PB2, REL4 and W13, an offending beat in place of a plane's last beat and the totals
+  after a reset measured at the ports, and the release run of 1.4.

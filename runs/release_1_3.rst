@@ -58,6 +58,11 @@ edges.
 
 What was not measured: PB1 ran the RTL, not the netlist, and each case with the configuration above only.
 
+Found later: PB1's probe bench changed its inputs by nonblocking assignments at the rising edge, which
+Verilator's timing mode can let the design sample at that same edge. Probe PB2 of release 1.4 drives them
+after the edge and gave PB1's figures again for item 2, and for item 3 in one form (4,094 luma beats); item 1
+was not run again (the run record of release 1.4).
+
 Release run REL3 and its sign-off W12
 -------------------------------------
 
