@@ -1,4 +1,4 @@
-CI from a clean clone (C1 to C11)
+CI from a clean clone (C1 to C12)
 =================================
 
 ``bash .ci/run`` ran in a fresh clone of commit de6c23d with an empty ``HOME`` and ``CI=true``, as CI runs it.
@@ -99,3 +99,7 @@ with the same two survivors of the mutant runs.
 C11 repeated it on commit dc920e5, which changes only the interface specification, from a clean clone under
 ``env -i`` with HOME empty and TERM unset, beside the release flow REL3 on 8 threads. It ended
 ``ci: 6 passed, 0 failed`` in 9 minutes, with the same two survivors of the mutant runs.
+
+C12 repeated it on commit 64e07e1, which changes only the interface specification and the README, from a
+clean clone under ``env -i`` with HOME empty and TERM unset, beside the release flow REL4 on 8 threads. It
+ended ``ci: 6 passed, 0 failed`` in 12 minutes, with the same two survivors of the mutant runs.

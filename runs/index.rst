@@ -369,6 +369,16 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      - 116,194
      - 6 passed in 9 minutes
+   * - C12
+     - 64e07e1, clean clone, ``env -i``
+     - CI: function checks, global placement, early sign-off, own checks
+     -
+     -
+     -
+     -
+     -
+     - 116,194
+     - 6 passed in 12 minutes
    * - E5
      - 0fba6ed (try 1) and 772cf20 (try 2), on R4
      - ECO by threshold flavour, no routing
