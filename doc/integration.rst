@@ -10,10 +10,10 @@ per channel. These notes give what you need to place, connect, time, power and t
 their behaviour are defined in the interface specification, and the floorplan and budgets in the design
 specification.
 
-Release 1.3 is signed off by its release run REL3 and sign-off W12. It changes only the interface
-specification, and REL3 rebuilt release 1.2's layout and views byte for byte, so the committed views are
-those of release 1.2's run REL2. The figures below that rest on the layout name the run that they come from,
-and hold for both releases.
+Release 1.4 is signed off by its sign-off W14 on release 1.2's layout. Releases 1.3 and 1.4 change only the
+interface specification, so the committed views are those of release 1.2's run REL2, which REL3 rebuilt byte
+for byte. The figures below that rest on the layout name the run that they come from, and hold for releases
+1.2 to 1.4.
 
 Hand-off views
 ==============
@@ -643,6 +643,10 @@ Known limits
   ps at SS against 235.9 ps).
 * Release 1.3 is commit dc920e5, built by its release run REL3 from a clean clone and signed off by W12
   (``--release``). Its layout, views and sign-off figures are release 1.2's.
+* Release 1.4 is commit 64e07e1, signed off by W14 (``--release``) on release 1.2's layout, whose views and
+  figures it keeps. Its rebuild REL4 from a clean clone gave the same cells in the same places with other
+  wires, setup +4.8 ps at SS, and models up to 3.6 ps from the committed ones. A block rebuilt from the
+  repository can therefore differ from the committed views: time such a build with the views that it writes.
 * The macro places in section Macros come from the placed database; they are fixed from the floorplan on.
 * The FF model's output tables are lowered to the early clock-to-output, so setup through the outputs at FF
   is optimistic (section Hand-off views). Use the SS model for setup.

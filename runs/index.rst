@@ -590,6 +590,46 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      -
      - an offending beat in place of a plane's last beat, all-zero totals after a reset
+   * - REL4
+     - 64e07e1, clean clone, 8 threads
+     - final database and views
+     - +4.8 (ECO stage's extraction)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 (router)
+     - 122,521
+     - not REL3's layout: same cells and places, other wires; models up to 3.6 ps apart
+   * - W13
+     - REL4, clone at 64e07e1
+     - whole sign-off, ``--release``
+     - +4.8
+     - 0
+     - +4.1 (FF)
+     -
+     - 0
+     - 122,521
+     - SIGNOFF FAIL on rebuilt views only, 29 passed; 81.834 mW
+   * - RP1
+     - 64e07e1, from REL3's global placement, 8 threads
+     - place stage, five times
+     -
+     -
+     -
+     -
+     -
+     -
+     - repeats for one environment; ``env -i`` gives REL3's database, this session's REL4's
+   * - W14
+     - REL3's build copied, clean clone at 64e07e1
+     - whole sign-off, ``--release``
+     - +9.0
+     - 0
+     - +3.9 (FF)
+     -
+     - 0
+     - 122,521
+     - SIGNOFF PASS, 30 passed; 81.833 mW; release 1.4's sign-off
 
 Records:
 

@@ -87,3 +87,104 @@ and 2,344 luma beats were not run again.
    218 internal writes.
 
 What was not measured: PB2 ran the RTL, not the netlist, and each case with the configuration above only.
+
+Release run REL4: the flow does not repeat exactly
+--------------------------------------------------
+
+REL4 is ``make final views`` in a clean clone of 64e07e1, beside the main checkout, with an empty build
+folder and the flow's 8 threads (12 for detailed routing). It ran beside the CI rehearsal C12 for its first
+12 minutes and took 93 minutes in all.
+
+.. code-block:: text
+
+   stage            minutes
+   synthesis        2.8
+   floorplan        0.6
+   scan             0.4
+   global place     1.9
+   place            5.5
+   tree             4.3
+   repair           6.9
+   global route     21.7
+   detailed route   26.7
+   fill             2.9
+   ECO              5.7    no swap; then 2.9 to apply
+   final            3.9    database, GDS and picture
+   views            7.5    the SS and FF sessions one after the other
+
+The flow's inputs are those of 7a08739, which REL2 and REL3 built, yet REL4 did not give REL3's layout. Its
+netlist, scan plan and databases up to global placement are byte for byte REL3's. The place stage's log is
+REL3's up to the mirroring step, where ``optimize_mirroring`` mirrored the same 40,545 instances and reported
+an HPWL of 589,476.7 um against 589,476.2; two cells of 122,284 stand mirrored the other way in the placed
+DEF. The tree stage's database is REL3's again, byte for byte. The repair stage's mirroring differed in the
+same way (635,831.7 um against 635,831.5), its report is REL3's, and from the global route on the two
+layouts part: 10 more vias and 26 more units of 3D usage in global routing, and different detailed routes.
+Every component line of the final DEF (680,450 with the fill) is REL3's, so the cells, their places and
+their orientations end the same and only the wires differ. The ECO stage's extraction read setup +4.8 ps at
+SS and hold +4.1 ps at FF, against REL3's +9.0 ps and +3.9 ps, and the ECO stage made no swap. The LEF is
+REL3's; the SS and FF models differ in 600 and 604 lines, by up to 3.6 ps and 2.2 ps.
+
+Where the difference comes from was probed with the place stage alone (run RP1): ``make place`` from REL3's
+global-placement database in a clean clone of 64e07e1, at the flow's 8 threads, one run at a time. Three
+repeats in this session's environment each gave REL4's placed database byte for byte. Under ``env -i`` with
+only ``PATH`` (the system's directories), ``FLOW_HOME``, ``PDK_ROOT``, ``HOME`` and ``PYTHON_EXE`` set, the
+stage gave REL3's database byte for byte; with this session's environment and one more variable of 1,000
+characters, REL4's. The stage therefore repeats for a given process environment, and the outcome of its
+mirroring step depends on that environment. Which variable matters, and how, was not found, and the installed
+OpenROAD's source was not read; a public OpenROAD change titled "dpl: make optimize_mirroring deterministic"
+exists, and whether the installed build carries it was not checked. REL2 and REL3 ran in an earlier session,
+whose environment was not recorded. What this means: a rebuild of the flow from committed files can give a
+layout that meets the targets (W13 below) but is not the committed views' layout, and sign-off's check of
+rebuilt views then fails.
+
+W13 is ``signoff run signoff/fge.toml -j 14 --release`` in REL4's clone. It took 35 minutes and ended::
+
+   FAIL  rebuilt      1 of 3 items passed
+         fail views/fge_ss.lib: 46 entries differ from build/views/fge_ss.lib: fge/dn_tready/timing/
+         rise_constraint/values (13.23204 against 11.01326), ... and 41 more
+         fail views/fge_ff.lib: 36 entries differ from build/views/fge_ff.lib: ...
+   PASS  record       17 of 17 items passed
+   figures: bench_sustained_samples=16384 bench_sustained_stalls=0 synth_cells=1.1619e+05 die_area_um2=39563
+   core_area_um2=38701 cell_area_um2=17294 wire_length_um=7.4941e+05 power_mw=81.834 period_ns=0.941
+   setup_slack_ns=0.004816 hold_slack_ns=0.004061 timed_endpoints=80381 exceptions=4 excepted_endpoints=0
+   core_aspect=1.3002
+   SIGNOFF FAIL fge (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels,
+   faults
+
+Every other check passed on REL4's layout: setup +4.8 ps at SS (+172.5 ps at TT), hold +4.1 ps at FF (+28.2
+ps at SS), shift setup +2,665 ps at SS, clock skew 46.2 ps, port registers within 19.4 ps of the mean, clock
+pin slew 43.5 ps, static IR drop 1.50%, 81.834 mW at TT, wire 749,410 um.
+
+Release sign-off W14 on release 1.2's layout
+--------------------------------------------
+
+Release 1.4 keeps release 1.2's layout and committed views, as release 1.3 did, and W14 signs it off. The
+build is a copy of REL3's build folder (REL3 rebuilt REL2's layout byte for byte from the same flow inputs)
+under a new clean clone of 64e07e1. ``make final views`` in that clone found every flow stage's inputs
+unchanged and ran no stage; it wrote the views again, equal byte for byte to the committed ones. W14 is then
+``signoff run signoff/fge.toml -j 14 --release`` in that clone. It took 33 minutes and ended with W11's and
+W12's figures::
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   figures: bench_sustained_samples=16384 bench_sustained_stalls=0 synth_cells=1.1619e+05 die_area_um2=39563
+   core_area_um2=38701 cell_area_um2=17294 wire_length_um=7.4924e+05 power_mw=81.833 period_ns=0.941
+   setup_slack_ns=0.008966 hold_slack_ns=0.00394 timed_endpoints=80381 exceptions=4 excepted_endpoints=0
+   core_aspect=1.3002
+   SIGNOFF PASS fge: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check compared with W10's ``runs/signoff.csv``, which was not written again. ``make
+final-checks`` in the same clone, on W14's SS extraction, reran no flow stage and passed as on REL3:
+
+.. code-block:: text
+
+   PASS insertion delay 254.2 ps within 350.0 ps
+   PASS skew 45.6 ps within 80.0 ps
+   UTILIZATION PASS: 56.6% of the core, cap 70.0%, starting 54.1%
+   VT SHARE PASS: SLVT 2.69% of 122521 cells, cap 32%
+   SCAN PASS: 16 chains shift their patterns
+   XCHECK PASS: no control output unknown after reset
+
+What was not run: ``make check-views`` and the V1 probe, whose inputs (views, DEF) are REL3's; sign-off's
+DRC judged 83 of 414 windows, as in every sign-off of this project.
