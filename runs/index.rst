@@ -620,6 +620,16 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      -
      - repeats for one environment; ``env -i`` gives REL3's database, this session's REL4's
+   * - R10
+     - 64e07e1, clean clone, ``env -i``, 8 threads
+     - final database and views
+     - +4.8 (ECO stage's extraction)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 (router)
+     - 122,521
+     - REL4's final DEF and views byte for byte, not REL3's
    * - W14
      - REL3's build copied, clean clone at 64e07e1
      - whole sign-off, ``--release``
