@@ -619,7 +619,7 @@ with the functional SDC at SS (setup, 5% derate, 10% on the macros, 28 ps uncert
      -
      -
      -
-     - repeats for one environment; ``env -i`` gives REL3's database, this session's REL4's
+     - repeats for one environment; ``env -i`` gives REL3's database, REL4's shell environment REL4's
    * - R10
      - 64e07e1, clean clone, ``env -i``, 8 threads
      - final database and views

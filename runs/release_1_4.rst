@@ -126,26 +126,27 @@ REL3's; the SS and FF models differ in 600 and 604 lines, by up to 3.6 ps and 2.
 
 Where the difference comes from was probed with the place stage alone (run RP1): ``make place`` from REL3's
 global-placement database in a clean clone of 64e07e1, at the flow's 8 threads, one run at a time. Three
-repeats in this session's environment each gave REL4's placed database byte for byte. Under ``env -i`` with
-only ``PATH`` (the system's directories), ``FLOW_HOME``, ``PDK_ROOT``, ``HOME`` and ``PYTHON_EXE`` set, the
-stage gave REL3's database byte for byte; with this session's environment and one more variable of 1,000
+repeats in the shell environment in which REL4 ran each gave REL4's placed database byte for byte. Under ``env
+-i`` with only ``PATH`` (the system's directories), ``FLOW_HOME``, ``PDK_ROOT``, ``HOME`` and ``PYTHON_EXE``
+set, the stage gave REL3's database byte for byte; with that shell environment and one more variable of 1,000
 characters, REL4's. The stage therefore repeats for a given process environment, and the outcome of its
 mirroring step depends on that environment. The environment is not all of it: R10 below ran the whole flow
 under the same ``env -i`` in another clone, and its place stage gave REL3's database but its repair stage
-REL4's (HPWL 635,831.7 um after mirroring). Which circumstance of the process matters, and how, was not
-found, and the installed OpenROAD's source was not read; a public OpenROAD change titled "dpl: make optimize_mirroring deterministic"
-exists, and whether the installed build carries it was not checked. REL2 and REL3 ran in an earlier session,
-whose environment was not recorded. What this means: a rebuild of the flow from committed files can give a
-layout that meets the targets (W13 below) but is not the committed views' layout, and sign-off's check of
-rebuilt views then fails.
+REL4's (HPWL 635,831.7 um after mirroring). Which circumstance of the process matters, and how, was not found,
+and the installed OpenROAD's source was not read; a public OpenROAD change titled "dpl: make
+optimize_mirroring deterministic" exists, and whether the installed build carries it was not checked. REL2 and
+REL3 ran earlier the same day (their place stages at 16:34 and 20:01, REL4's at 23:13), in a shell environment
+that was not recorded. What this means: a rebuild of the flow from committed files can give a layout that
+meets the targets (W13 below) but is not the committed views' layout, and sign-off's check of rebuilt views
+then fails.
 
 R10 is the whole flow again, ``make final views`` in a third clean clone of 64e07e1 with an empty build
 folder, under ``env -i`` with the five variables above, alone on the machine; it took 103 minutes. Its
 netlist and databases up to the tree stage are REL3's byte for byte, its repair stage's database is REL4's,
 its global-route database is neither (its report is REL4's), and its final DEF, LEF and both models are
 REL4's byte for byte, with setup +4.8 ps at SS and hold +4.1 ps at FF in the ECO stage's report. So the two
-rebuilds of this session, under two environments and in two clones, gave one layout, and the two of the
-earlier session (REL2, REL3) the other.
+rebuilds made from 23:00 on, under two environments and in two clones, gave one layout, and the two made
+before (REL2, REL3) the other.
 
 W13 is ``signoff run signoff/fge.toml -j 14 --release`` in REL4's clone. It took 35 minutes and ended::
 

@@ -169,12 +169,12 @@ fixed its cause in the route stage, and R7 has no such pair anywhere on the die 
   its cap at SS (W11). The shrink lanes' gain paths cross about 117 um of the die, and the scan inputs'
   hold falls by 10 ps or more from the global routes to the extraction, which the flow now repairs for.
 - The flow does not always repeat its layout from the same inputs. The outcome of the placement's mirroring
-  step depends on the circumstances of the process, its environment among them (runs RP1 and R10), and REL4, a rebuild of 64e07e1 in a later session than
-  REL2 and REL3, got the same cells in the same places with other wires: setup +4.8 ps at SS against +9.0 ps,
-  and models up to 3.6 ps from the committed views, so sign-off's check of rebuilt views failed on it (W13).
-  A second rebuild in the same session, R10 under `env -i`, gave REL4's layout byte for byte. The cause is
-  not found; a flow without `optimize_mirroring`, or an OpenROAD whose mirroring is deterministic, is the
-  likely way out, and neither was tried.
+  step depends on the circumstances of the process, its environment among them (runs RP1 and R10), and REL4, a
+  rebuild of 64e07e1 made some hours after REL2 and REL3, got the same cells in the same places with other
+  wires: setup +4.8 ps at SS against +9.0 ps, and models up to 3.6 ps from the committed views, so sign-off's
+  check of rebuilt views failed on it (W13). A second rebuild made hours later, R10 under `env -i`, gave
+  REL4's layout byte for byte. The cause is not found; a flow without `optimize_mirroring`, or an OpenROAD
+  whose mirroring is deterministic, is the likely way out, and neither was tried.
 - Icarus cannot read the RTL, so the four-state check runs on the synthesized netlist only.
 - The reference model predicts queue admission and record timing with a clock estimate. Cases keep 512
   clocks of margin around each race, and record fields that still depend on timing are masked in the
@@ -202,11 +202,12 @@ and is never committed.
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 The flow keeps a database after each stage in `build/fge` and reruns a stage only when the content of its
-inputs changes. On 8 threads (12 for detailed routing) the whole flow took about 2 hours from synthesis to
-the views in REL2, of which global routing with its repair took 29 minutes and detailed routing 40, and the
-release sign-off 31 minutes more (W11, on 14 cores); REL3 took 94 minutes and W12 30, REL4 93 and W14 33. A release is
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone (but see section Known limits on rebuilds); signoff refuses `--release` together with
-`--record`, so the record is written in a run of its own (`signoff run signoff/fge.toml --record`).
+inputs changes. On 8 threads (12 for detailed routing) the whole flow took about 2 hours from synthesis to the
+views in REL2, of which global routing with its repair took 29 minutes and detailed routing 40, and the
+release sign-off 31 minutes more (W11, on 14 cores); REL3 took 94 minutes and W12 30, REL4 93 and W14 33. A
+release is `make signoff SIGNOFF_FLAGS=--release` from a clean clone (but see section Known limits on
+rebuilds); signoff refuses `--release` together with `--record`, so the record is written in a run of its own
+(`signoff run signoff/fge.toml --record`).
 
 ## Contents
 
